@@ -47,6 +47,13 @@ Running symbol number
    For eCPRI it is n = ((frameId x 10 + subframeId) x 2^mu + slotId) x 14 +
    symbolId, with mu from CONTROL. For 1914.3 it is carried in the message.
 
+Verdict kind
+   The checks are made in this order: a one-word frame or a frame cut short
+   by the next start of packet gives kind 1, another EtherType gives kind 0,
+   an eCPRI revision other than 1 gives kind 1, an eCPRI type other than 0 or
+   2 gives kind 3, a field or symbol number out of range gives kind 1, and
+   the lookup then gives kind 2 or 4.
+
 Parse errors
    A frame gets verdict kind 1 and makes no request if its first word is also
    its last, if the eCPRI revision is not 1, if subframeId is above 9, slotId
@@ -98,8 +105,8 @@ After an in-order or loss message, or the first one, the expected sequence is
 set. A loss starts a new loss burst when ``run`` is at least the burst gap
 from CONTROL: ``bursts`` is incremented and the event kind ``burst`` is set.
 A loss with ``run`` below the burst gap extends the current burst. Every loss
-sets ``run`` to 0. If ``losses`` or ``bursts`` wraps to zero, event kind
-``wrap`` is set.
+sets ``run`` to 0. If the addition to ``losses`` or ``bursts`` carries out
+of the field, event kind ``wrap`` is set.
 
 Symbol state and correlation
 ----------------------------
@@ -122,7 +129,13 @@ symbol word of (flow, slot):
   unchanged and the message is not correlated.
 
 A message whose flow step found it old (a duplicate) does not change the
-symbol word.
+symbol word, is not correlated and has a transit time of 0. An entry is empty
+when its port mask is zero, whatever its symbol number.
+
+The period P follows CONTROL, so symbol and arrival values written under
+another numerology are not defined under the new one. Change the numerology
+only while no traffic flows, and assert ``rst_n`` afterwards so that the table
+clear empties every entry.
 
 Events
 ------
@@ -156,16 +169,17 @@ F0        clk_core  11+w   Slot mux, flow read address sampled by the macro
 F1        clk_core  12+w   Flow compare and update with bypass; symbol read
 S1        clk_core  13+w   Symbol compare and update with bypass; flow write
 R         clk_core  14+w   Response and event record registers; symbol write
-hold      clk_core  17     Response register of the port (held 2 cycles)
-B2        clk_core  18     Partition boundary register, response in
+hold      clk_core  18     Response register of the port (held 2 cycles)
+B2        clk_core  19     Partition boundary register, response in
 V         clk_p2    20     Verdict entry (clk_p2 cycle 10)
 last rank clk_p2    22     Word leaves at the east pins (clk_p2 cycle 11)
 ========= ========= ====== ====================================================
 
 The rotation gives port k the slot at every clk_core edge whose count since
 the divider phase is k modulo 4, so the wait w is 0 or 2 for one parity of
-port number and 1 or 3 for the other. The response is held 3 - w cycles after
-R, so every response reaches B2 at edge 18. Verdicts of frames that make no
+port number and 1 or 3 for the other. The port's response register loads
+4 - w cycles after R and holds for two cycles, so every response is in B2 at
+edges 19 and 20 and the clk_p2 edge at 20 takes it. Verdicts of frames that make no
 request are delayed in the partition to the same clk_p2 cycle, so a port's
 verdicts enter in frame order.
 
