@@ -310,8 +310,8 @@ is registered on clk_core in the top.
    * - ``ctl_phase_error``
      - out
      - 1
-     - The partition's divider saw div_sync at the wrong phase (sticky until
-       reset)
+     - Strobe of one clk_core cycle for each div_sync pulse that the
+       partition's divider found at the wrong phase
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - in, in, in, out
      - 1, 1, 4, 4

@@ -42,10 +42,8 @@ module lbc_divider #(
       loaded      <= 1'b0;
       phase_error <= 1'b0;
     end else begin
-      loaded <= loaded | sync_pulse;
-      if (sync_pulse && loaded && count_free != 2'd0) begin
-        phase_error <= 1'b1;
-      end
+      loaded      <= loaded | sync_pulse;
+      phase_error <= sync_pulse & loaded & (count_free != 2'd0);
     end
   end
 

@@ -39,7 +39,6 @@ module lbc_registers (
   logic        time_capture;
   logic        control_clk;
   logic        capture_clk;
-  logic [5:0]  phase_error_cleared;
   logic        phase_error;
   logic [31:0] time_high;
   logic        wdata_unused;
@@ -69,18 +68,17 @@ module lbc_registers (
     end
   end
 
-  // clear the phase error flag on a write of 1
-  // Every source is sticky until reset, so a clear masks the sources that
-  // are set now and the flag shows only sources that set later.
+  // set the phase error flag on any mismatch, clear it on a write of 1
+  // A mismatch in the same cycle as the clear wins, so none is lost.
   always_ff @(posedge clk_core) begin
     if (reset) begin
-      phase_error_cleared <= 6'd0;
+      phase_error <= 1'b0;
+    end else if (|phase_error_sources) begin
+      phase_error <= 1'b1;
     end else if (status_write && access_wdata[2]) begin
-      phase_error_cleared <= phase_error_cleared | phase_error_sources;
+      phase_error <= 1'b0;
     end
   end
-
-  assign phase_error = |(phase_error_sources & ~phase_error_cleared);
 
   // radio time capture on a read of RT_LOW
   // The low word is returned by that read itself, so only the high word is

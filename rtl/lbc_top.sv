@@ -467,7 +467,7 @@ module lbc_top (
     .scan_out         (scan_out[15:12])
   );
 
-  lbc_port_control u_port_control (
+  lbc_partition_control u_partition_control (
     .clk_core         (clk_core),
     .reset            (core_reset),
     .reset_stage      (reset_stage),

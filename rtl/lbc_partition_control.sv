@@ -1,6 +1,6 @@
 // Partition control outputs
 
-module lbc_port_control (
+module lbc_partition_control (
   input  logic       clk_core,
   input  logic       reset,
   input  logic       reset_stage,

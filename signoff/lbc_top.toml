@@ -1,0 +1,37 @@
+# Gilgit-LBC top level
+include = "signoff/lbc_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/lbc_top/1_synth.v"
+odb = "build/lbc_top/6_final.odb"
+gds = "build/lbc_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lbc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lbc_top.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+# the port partition, hardened and placed four times
+[[macro]]
+name = "lbc_port"
+lef = "build/lbc_port/lbc_port.lef"
+gds = "build/lbc_port/6_final.gds"
+lib = { slow = "build/lbc_port/lbc_port_SS.lib", typical = "build/lbc_port/lbc_port_TT.lib", fast = "build/lbc_port/lbc_port_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched in the layout; the RTL carries the scan ports with outputs tied low"
