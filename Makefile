@@ -34,7 +34,7 @@ ci-early: place-lbc_port synth-lbc_top
 	$(SIGNOFF) run signoff/lbc_port.toml --early $(BUILD)/lbc_port/3_place.odb --out $(BUILD)/signoff/early-lbc_port
 	$(SIGNOFF) run signoff/lbc_top.toml --early $(BUILD)/lbc_top/1_synth.v --out $(BUILD)/signoff/early-lbc_top
 
-test: ci-function ci-flow ci-early
+test: formal formal-selftest ci-function ci-flow ci-early
 	@echo "TEST PASS"
 
 clean:

@@ -405,8 +405,12 @@ Bits       Field        Meaning
 [123:122]  port         ingress port
 [121:120]  class        as in the verdict
 [119:112]  flow         flow index
-[111:96]   dropped      records dropped since the last record written,
-                        saturating at 0xFFFF
+[111:104]  dropped      records dropped since the last record written,
+                        saturating at 0xFF
+[103:96]   copies       count of the message's symbol entry after this
+                        message: 1 when it replaced the entry, the
+                        incremented count when it matched, 0 when the entry
+                        was left unchanged or the message was old
 [95:64]    time         arrival time
 [63:40]    losses       loss count after this message
 [39:24]    bursts       burst count after this message
