@@ -101,8 +101,10 @@ d = 0 and sub < exp_sub, or d >= 128 old       none
 =================================== ========== ========================================
 
 After an in-order or loss message, or the first one, the expected sequence is
-(seq + 1, 0) if the E bit is set and (seq, sub + 1) otherwise, and ``known`` is
-set. A loss starts a new loss burst when ``run`` is at least the burst gap
+(seq + 1, 0) if the E bit is set or the subsequence ID is 127, and (seq, sub +
+1) otherwise, and ``known`` is set. Subsequence ID 127 ends its sequence ID
+even with the E bit clear, so that a late subsequence 0 of that sequence ID is
+never taken as in order. A loss starts a new loss burst when ``run`` is at least the burst gap
 from CONTROL: ``bursts`` is incremented and the event kind ``burst`` is set.
 A loss with ``run`` below the burst gap extends the current burst. Every loss
 sets ``run`` to 0. If the addition to ``losses`` or ``bursts`` carries out

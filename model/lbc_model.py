@@ -2,6 +2,7 @@
 # Gilgit-LBC reference model
 
 import argparse
+import collections
 import dataclasses
 import random
 import sys
@@ -279,6 +280,7 @@ class Block:
         self.rt_time = 0
         self.evt_ready = True
         self.ambiguous = []
+        self.coverage = collections.Counter()
         self.reset()
 
     def reset(self):
@@ -462,7 +464,7 @@ class Block:
                 else:
                     result = SEQ_OLD
             if result != SEQ_OLD:
-                if request["ebit"]:
+                if request["ebit"] or subseq == 0x7F:
                     exp_seq = (seq + 1) & 0xFF
                     exp_sub = 0
                 else:
@@ -485,16 +487,24 @@ class Block:
         expired = (arrival - first) % modulus >= self.expiry * 4096
         correlated = False
         transit = 0
+        copies = 0
+        case = "old message"
         if result == SEQ_OLD:
             if not (empty or older or expired) and held == n and mask & ~bit:
                 self.ambiguous.append(("old message of a symbol seen at another port", request))
         elif empty or older or expired:
-            self.symbol[flow][slot] = (n << 44) | (bit << 40) | (arrival << 8) | 1
+            copies = 1
+            case = "replaced entry"
+            self.symbol[flow][slot] = (n << 44) | (bit << 40) | (arrival << 8) | copies
         elif held == n:
             correlated = bool(mask & ~bit)
             if correlated:
                 transit = min((arrival - first) % modulus, 0xFFFF)
-            self.symbol[flow][slot] = (n << 44) | ((mask | bit) << 40) | (first << 8) | min(count + 1, 255)
+            copies = min(count + 1, 255)
+            case = "matched entry"
+            self.symbol[flow][slot] = (n << 44) | ((mask | bit) << 40) | (first << 8) | copies
+        else:
+            case = "newer entry kept"
 
         # event record
         window = request["cls"] in (CLASS_EARLY, CLASS_LATE)
@@ -502,17 +512,27 @@ class Block:
         if burst or window or wrap:
             record = (int(burst) << 127) | (int(window) << 126) | (int(wrap) << 125) \
                 | (int(correlated) << 124) | (port << 122) | (request["cls"] << 120) | (flow << 112) \
-                | (arrival << 64) | (losses << 40) | (bursts << 24) | ((seq & 0xFF) << 16) | transit
-            self.push_event(record)
+                | (copies << 96) | (arrival << 64) | (losses << 40) | (bursts << 24) | ((seq & 0xFF) << 16) \
+                | transit
+            if copies == 255:
+                case = "copies 255"
+            elif copies >= 3:
+                case = "copies 3 to 254"
+            else:
+                case = f"copies {copies} ({case})"
+            self.push_event(record, case)
         value = verdict(KIND_CHECKED, request["cls"], result, correlated, flow, transit)
         return value, record
 
-    def push_event(self, record):
+    def push_event(self, record, case=None):
         if not self.evt_ready and self.fifo_level == FIFO_DEPTH:
-            self.fifo_pending_drops = min(self.fifo_pending_drops + 1, 0xFFFF)
+            self.fifo_pending_drops = min(self.fifo_pending_drops + 1, 0xFF)
             self.evt_drops += 1
             return
-        record |= self.fifo_pending_drops << 96
+        self.coverage[case] += 1
+        if self.fifo_pending_drops:
+            self.coverage["dropped 255" if self.fifo_pending_drops == 0xFF else "dropped 1 to 254"] += 1
+        record |= self.fifo_pending_drops << 104
         self.fifo_pending_drops = 0
         if not self.evt_ready:
             self.fifo_level += 1
@@ -626,6 +646,12 @@ def self_test():
     expect("sequence results", results, [3, 0, 1, 2, 0, 1, 0, 0])
     expect("losses", (block.flow[9] >> 24) & 0xFFFFFF, 2)
     expect("bursts (gap 8)", (block.flow[9] >> 8) & 0xFFFF, 1)
+    results = []
+    for seq, ebit, subseq in ((70, 0, 126), (70, 0, 127), (70, 0, 0), (71, 1, 0)):
+        request = dict(port=0, flow=9, track=True, restart=False, cls=0, seq=seq, ebit=ebit, subseq=subseq,
+                       symbol=5, arrival=5 << 12)
+        results.append(unpack_verdict(block.engine(request)[0])["seq"])
+    expect("subsequence 127 ends the sequence ID", results, [1, 0, 2, 0])
 
     # two taps and the symbol state
     block = Block()
@@ -638,6 +664,26 @@ def self_test():
     late = dict(second, symbol=8, arrival=16 << 12)
     expect("older symbol not correlated", unpack_verdict(block.engine(late)[0])["correlated"], 0)
     expect("newer entry kept", (block.symbol[4][0] >> 44) & 0xFFFFF, 12)
+
+    # copies and dropped fields of the event record
+    block = Block()
+    block.set_evt_ready(False)
+    message = dict(port=1, flow=7, track=False, restart=False, cls=CLASS_LATE, seq=0, ebit=1, subseq=0,
+                   symbol=30, arrival=31 << 12)
+    copies = [(block.engine(dict(message, port=count % 4))[1] >> 96) & 0xFF for count in range(3)]
+    expect("copies of one symbol", copies, [1, 2, 3])
+    expect("copies of an older symbol", (block.engine(dict(message, symbol=26))[1] >> 96) & 0xFF, 0)
+    tracked = dict(message, flow=8, track=True, seq=5)
+    block.engine(tracked)
+    expect("copies of a duplicate", (block.engine(tracked)[1] >> 96) & 0xFF, 0)
+    for count in range(400):
+        block.engine(message)
+    block.set_evt_ready(True)
+    block.engine(message)
+    record = block.events[-1]
+    expect("copies saturate", (record >> 96) & 0xFF, 255)
+    expect("dropped saturates", (record >> 104) & 0xFF, 0xFF)
+    expect("drops counted", block.evt_drops, 406 - FIFO_DEPTH)
 
     print("SELF-TEST PASS" if failures == 0 else f"SELF-TEST FAIL ({failures})")
     return failures == 0

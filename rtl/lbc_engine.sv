@@ -60,6 +60,7 @@ module lbc_engine (
   // F1 cycle: flow check
   logic [63:0] flow_forward_word [2];
   logic [63:0] f0_flow_word;
+  logic        f0_last_sub;
   logic [7:0]  f0_next_seq;
   logic [6:0]  f0_next_sub;
   logic [2:0]  f0_symbol_bank;
@@ -140,6 +141,7 @@ module lbc_engine (
   logic [63:0] s1_symbol_new;
   logic [63:0] s1_symbol_kept;
   logic [63:0] s1_symbol_word;
+  logic [7:0]  s1_copies;
 
   // R cycle: transit time and event kinds
   logic [4:0]  mu_select;
@@ -167,6 +169,7 @@ module lbc_engine (
   logic [23:0] evt_losses;
   logic [15:0] evt_bursts;
   logic [7:0]  evt_seq;
+  logic [7:0]  evt_copies;
   logic [63:0] r_symbol_word;
 
   // sign of a + b + c through one carry-save level and one carry tree
@@ -375,8 +378,11 @@ module lbc_engine (
   assign flow_forward_word[1] = s1_flow_word;
 
   // prepare the next expected position
-  assign f0_next_seq = f0_ebit ? f0_seq + 8'd1 : f0_seq;
-  assign f0_next_sub = f0_ebit ? 7'd0 : f0_subseq + 7'd1;
+  // A message ends its sequence ID when E is set or its subsequence ID is
+  // the last one (127), so a late subsequence 0 can never read as in order.
+  assign f0_last_sub = f0_ebit | (f0_subseq == 7'h7F);
+  assign f0_next_seq = f0_last_sub ? f0_seq + 8'd1 : f0_seq;
+  assign f0_next_sub = f0_last_sub ? 7'd0 : f0_subseq + 7'd1;
 
   lbc_flow_compare u_flow_compare (
     .table_word     (flow_read_data),
@@ -536,6 +542,7 @@ module lbc_engine (
     .arrival     (s1_arrival),
     .replace     (s1_replace),
     .correlated  (s1_correlated),
+    .copies      (s1_copies),
     .new_word    (s1_symbol_new),
     .kept_word   (s1_symbol_kept),
     .next_word   (s1_symbol_word)
@@ -623,11 +630,12 @@ module lbc_engine (
     evt_losses <= s1_flow_word[47:24];
     evt_bursts <= s1_flow_word[23:8];
     evt_seq <= s1_seq;
+    evt_copies <= s1_copies;
     r_symbol_word <= s1_symbol_word;
   end
 
   // The dropped count is filled in by the event FIFO.
-  assign evt_record = {evt_kinds, res_correlated, res_port, evt_class, evt_flow, 16'd0,
-                       evt_time, evt_losses, evt_bursts, evt_seq, res_transit};
+  assign evt_record = {evt_kinds, res_correlated, res_port, evt_class, evt_flow, 8'd0,
+                       evt_copies, evt_time, evt_losses, evt_bursts, evt_seq, res_transit};
 
 endmodule

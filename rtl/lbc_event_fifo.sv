@@ -21,7 +21,7 @@ module lbc_event_fifo (
 );
 
   logic [6:0]   write_pointer;
-  logic [15:0]  dropped;
+  logic [7:0]   dropped;
   logic         full;
   logic         write_enable;
   logic         drop;
@@ -45,8 +45,8 @@ module lbc_event_fifo (
 
   assign write_enable = record_valid & !full;
   assign drop         = record_valid & full;
-  assign write_data   = {record[127:112], dropped, record[95:0]};
-  assign field_unused = ^record[111:96];
+  assign write_data   = {record[127:112], dropped, record[103:0]};
+  assign field_unused = ^record[111:104];
 
   // The pointer is cleared by the clk_t4 reset so that both sides of the
   // FIFO leave reset together and the read side never sees a stale pointer.
@@ -61,15 +61,15 @@ module lbc_event_fifo (
   // count the drops for the next record and for EVT_DROPS
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
-      dropped <= 16'd0;
+      dropped <= 8'd0;
       drops   <= 32'd0;
     end else if (drop) begin
-      if (dropped != 16'hFFFF) begin
-        dropped <= dropped + 16'd1;
+      if (dropped != 8'hFF) begin
+        dropped <= dropped + 8'd1;
       end
       drops <= drops + 32'd1;
     end else if (write_enable) begin
-      dropped <= 16'd0;
+      dropped <= 8'd0;
     end
   end
 

@@ -13,6 +13,7 @@ module lbc_symbol_update (
   input  logic [31:0] arrival,
   output logic        replace,
   output logic        correlated,
+  output logic [7:0]  copies,
   output logic [63:0] new_word,
   output logic [63:0] kept_word,
   output logic [63:0] next_word
@@ -35,5 +36,8 @@ module lbc_symbol_update (
   assign new_word = {symbol, port_bit, arrival, 8'd1};
   assign kept_word = same ? {word[63:44], word[43:40] | port_bit, word[39:8], count} : word;
   assign next_word = replace ? new_word : kept_word;
+
+  // count for the event record, zero when the entry is left as it was
+  assign copies = replace ? 8'd1 : (same ? count : 8'd0);
 
 endmodule

@@ -258,11 +258,15 @@ module lbc_tb;
   int unsigned axi_release_cycle;
   int unsigned reset_cycles [$];
   bit          ready_up [4];
+  bit          fall_pending [4];
   int unsigned epoch;
   bit          epoch_pending;
 
   // clock phase pulses and radio time
   bit          div_sync_on;
+  int unsigned div_phase;
+  bit          phase_move;
+  int unsigned phase_next;
   bit          extra_pending;
   logic [5:0]  extra_offset;
   logic [63:0] rt_value;
@@ -299,6 +303,7 @@ module lbc_tb;
   logic [31:0] tx_frame_verdict [4];
   bit          tx_frame_checked [4];
   bit          tx_suppress [4];
+  logic [296:0] tx_held [4];
   int unsigned verdicts_checked [4];
   int unsigned words_checked [4];
   bit          segment_open [4];
@@ -427,6 +432,7 @@ module lbc_tb;
     return word;
   endfunction
 
+  // a verdict that leaves after rst_n asserts may lack its response
   function automatic bit disturbed(input word_t word);
     foreach (reset_cycles[i]) begin
       if (reset_cycles[i] + READY_FALL >= word.take && reset_cycles[i] <= cycle) begin
@@ -434,6 +440,11 @@ module lbc_tb;
       end
     end
     return 1'b0;
+  endfunction
+
+  // clk_core count since the divider phase, modulo 64
+  function automatic int unsigned count_of(input int unsigned edge_cycle);
+    return (edge_cycle + 64 - div_phase) % 64;
   endfunction
 
   // clk_core; read the period here so that no other block has to run first
@@ -468,13 +479,13 @@ module lbc_tb;
       fail("watchdog: run too long");
     end
     drive_div_sync();
-    if (cycle % 2 == 0) begin
+    if (count_of(cycle) % 2 == 0) begin
       for (int p = 0; p < 4; p++) begin
         port_edge(p);
       end
       axi_edge();
     end
-    if (cycle % 4 == 0) begin
+    if (count_of(cycle) % 4 == 0) begin
       evt_edge();
       if (rt_load) begin
         rt_time = rt_value;
@@ -485,11 +496,22 @@ module lbc_tb;
     end
   endtask
 
+  // A moved phase takes effect with its first pulse. Nothing is driven or
+  // expected in that clk_p2 cycle, because the block is in reset.
   task automatic drive_div_sync();
     int unsigned next;
     next = cycle + 1;
-    div_sync = div_sync_on && (next % 64 == 0);
-    if (extra_pending && next % 64 == extra_offset) begin
+    if (phase_move) begin
+      div_sync = div_sync_on && (next % 64 == phase_next);
+      if (div_sync) begin
+        div_phase = phase_next;
+        phase_move = 1'b0;
+        $display("div_sync moved to clk_core edge %0d, phase %0d of 64", next, div_phase);
+      end
+    end else begin
+      div_sync = div_sync_on && (count_of(next) == 0);
+    end
+    if (extra_pending && count_of(next) == extra_offset) begin
       div_sync = 1'b1;
       extra_pending = 1'b0;
     end
@@ -631,11 +653,26 @@ module lbc_tb;
   endtask
 
   task automatic word_missing(input int p, input word_t word);
-    if (!disturbed(word)) begin
-      fail($sformatf("tx%0d: word taken at edge %0d did not leave 11 clk_p2 cycles later", p, word.take));
+    fail($sformatf("tx%0d: word taken at edge %0d did not leave 11 clk_p2 cycles later", p, word.take));
+  endtask
+
+  // The pipeline enters reset at the edge after which rx_ready reads low, so
+  // the word that leaves at that edge is the last one, and every word taken up
+  // to that edge is discarded.
+  task automatic ready_fall(input int p);
+    int unsigned discarded;
+    if (!fall_pending[p] || rx_ready[p]) begin
+      return;
     end
+    fall_pending[p] = 1'b0;
+    discarded = 0;
+    while (expected_words[p].size() > 0 && expected_words[p][0].take <= cycle) begin
+      void'(expected_words[p].pop_front());
+      discarded++;
+    end
+    words_dropped += discarded;
     tx_suppress[p] = 1'b1;
-    words_dropped++;
+    $display("rx%0d_ready fell at clk_core edge %0d, %0d words in flight discarded", p, cycle, discarded);
   endtask
 
   task automatic word_leaves(input int p, input word_t word);
@@ -866,10 +903,29 @@ module lbc_tb;
       fail("axi: a response is valid during the AXI reset");
     end
 
-    if (cycle % 2 == 0) begin
+    if (count_of(cycle) % 2 == 0) begin
       for (int p = 0; p < 4; p++) begin
         check_port(p);
+        ready_fall(p);
       end
+    end
+    for (int p = 0; p < 4; p++) begin
+      check_phase(p);
+    end
+  endtask
+
+  // A partition whose clk_p2 runs in the other phase passes every word check
+  // in a zero-delay simulation, so check that the east outputs and rx_ready
+  // change at clk_p2 edges only.
+  function automatic logic [296:0] port_outputs(input int p);
+    return {rx_ready[p], tx_valid[p], tx_sop[p], tx_eop[p], tx_err[p], tx_empty[p], tx_verdict[p], tx_data[p]};
+  endfunction
+
+  task automatic check_phase(input int p);
+    if (count_of(cycle) % 2 == 0) begin
+      tx_held[p] = port_outputs(p);
+    end else if (ready_up[p] && port_outputs(p) != tx_held[p]) begin
+      fail($sformatf("tx%0d: outputs changed between clk_p2 edges", p));
     end
   endtask
 
@@ -913,7 +969,7 @@ module lbc_tb;
     settle_epoch();
     close_segments();
     first_edge = cycle + 3;
-    while (first_edge % 4 != 0) first_edge++;
+    while (count_of(first_edge) % 4 != 0) first_edge++;
     for (int p = 0; p < 4; p++) begin
       if (pending_frames[p].size() == 0) continue;
       if (driving[p] || presenting[p]) begin
@@ -990,6 +1046,7 @@ module lbc_tb;
       for (int p = 0; p < 4; p++) begin
         ready_up[p] = 1'b0;
         stop_armed[p] = 1'b1;
+        fall_pending[p] = 1'b1;
       end
       if (expected_records.size() != 0) begin
         fail("program: event records outstanding at a block reset");
@@ -1024,9 +1081,12 @@ module lbc_tb;
         if (cycle - axi_issue_cycle > AXI_TIMEOUT) fail("axi: address phase not accepted");
       end
       target = axi_address_cycle + line[31:24];
+    end else if (line[17:16] == 2'd2) begin
+      target = cycle + 1;
+      while (count_of(target) != line[29:24]) target++;
     end else begin
       target = cycle + 1;
-      while (target % 4 != line[25:24]) target++;
+      while (count_of(target) % 4 != line[25:24]) target++;
     end
     if (target <= cycle) target = cycle + 1;
     while (cycle < target - 1) step();
@@ -1035,12 +1095,16 @@ module lbc_tb;
     if (which[0]) begin
       rst_n = 1'b0;
       core_reset(1'b1);
+      if (line[54]) begin
+        phase_move = 1'b1;
+        phase_next = (div_phase + line[53:48]) % 64;
+      end
     end
     if (which[1]) begin
       rst_axi_n = 1'b0;
       axi_reset(1'b1);
     end
-    $display("reset %0d asserted at clk_core edge %0d (phase %0d) for %0d cycles", which, cycle, cycle % 4, length);
+    $display("reset %0d asserted at clk_core edge %0d (phase %0d) for %0d cycles", which, cycle, count_of(cycle) % 4, length);
     repeat (length) @(posedge clk_core);
     #(offset_ns);
     if (which[0]) begin
@@ -1169,6 +1233,7 @@ module lbc_tb;
       stop_driving[p] = 1'b0;
       stop_armed[p] = 1'b0;
       ready_up[p] = 1'b0;
+      fall_pending[p] = 1'b0;
       drive_start[p] = 0;
       drive_state[p] = STATE_NEW;
       gap_left[p] = 0;
@@ -1205,6 +1270,9 @@ module lbc_tb;
     epoch = 0;
     epoch_pending = 1'b0;
     div_sync_on = 1'b0;
+    div_phase = 0;
+    phase_move = 1'b0;
+    phase_next = 0;
     extra_pending = 1'b0;
     extra_offset = '0;
     rt_value = '0;
