@@ -1,0 +1,40 @@
+# Top level, scan shift mode
+
+# scan_clk
+# The tester's clock reaches clk_core through the clock controller, and
+# test_mode opens every divider's gate, so every register and partition
+# shifts on it.
+create_clock -name scan_clk -period 10000.0 [get_ports clk_core]
+set_clock_uncertainty -setup 300.0 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8.0 [get_clocks scan_clk]
+
+# Test controls
+# Hold test_mode and scan_en high, because this mode only shifts the chains
+# with every clock gate open and every reset synchronizer bypassed.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] lbc_common.sdc]
+source /opt/signoff/sdc.tcl
+
+# SRAM derate
+# The table and FIFO macros have a typical view only.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+
+# Scan chains
+set shift [at_mean_arrival scan_clk]
+set_input_delay {*}$shift -max 3000.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$shift -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$shift -max 3000.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$shift -min 0.0 [get_ports {scan_out[*]}]
+
+# Functional ports, held by the tester during shift
+# The resets bypass their synchronizers here, so the tester drives them
+# on scan_clk like any other input.
+set functional_inputs [get_ports {rx* axi_* rt_time[*] evt_ready div_sync rst_n rst_axi_n} -filter "direction == input"]
+set functional_outputs [get_ports {rx* tx* axi_* evt_*} -filter "direction == output"]
+set_input_delay {*}$shift -max 3000.0 $functional_inputs
+set_input_delay {*}$shift -min 0.0 $functional_inputs
+set_output_delay {*}$shift -max 3000.0 $functional_outputs
+set_output_delay {*}$shift -min 0.0 $functional_outputs

@@ -1,0 +1,125 @@
+# Top level floorplan
+
+# Create the outline, rows and tracks
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+make_kit_tracks
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set block_db [ord::get_db_block]
+
+# Place the port partitions as strips across the die
+# Ports 0 and 1 are mirrored about the x axis, so that every partition's
+# top-facing edge faces the core band.
+foreach port {0 1 2 3} {
+  place_macro -macro_name u_port$port -location [list $partition_x [lindex $partition_y $port]] \
+    -orientation [lindex $partition_orient $port] -exact
+  [$block_db findInst u_port$port] setPlacementStatus FIRM
+}
+
+# Keep logic out of the channels between partitions
+# The channels carry the M7 crossings of ports 0 and 3 and their repeaters.
+# Logic placed there pulls the engine's wires over the partitions, where
+# only M7 is free, so global placement leaves them to the repair buffers.
+foreach {north south} {0 1 2 3} {
+  set north_box [[$block_db findInst u_port$north] getBBox]
+  set south_box [[$block_db findInst u_port$south] getBBox]
+  set channel [odb::dbBlockage_create $block_db [$north_box xMin] [$south_box yMax] [$north_box xMax] [$north_box yMin]]
+  $channel setSoft
+}
+
+# Place the SRAM row along the middle of the core band
+# A 64x64 macro is 5.6 um shorter and is centred on the row.
+set row_pitch [expr {[llength $macro_order] * ($macro_channel + 8.36)}]
+set row_x [expr {round(($die_width - $row_pitch) / 2 / 0.054) * 0.054}]
+set row_middle [expr {([lindex $core_band 0] + [lindex $core_band 1]) / 2}]
+set slot 0
+foreach name $macro_order {
+  set macro [$block_db findInst $name]
+  set height [expr {[[$macro getMaster] getHeight] / 1000.0}]
+  set x [expr {$row_x + $slot * ($macro_channel + 8.36) + $macro_channel}]
+  set y [expr {round(($row_middle - $height / 2) / 0.27) * 0.27}]
+  place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
+  $macro setPlacementStatus FIRM
+  incr slot
+}
+
+# Block placement around the SRAMs
+# A hard halo on every side, and a soft blockage over the pin channel that
+# keeps global placement out and leaves room for hold buffers at the pins.
+foreach name $macro_order {
+  set box [[$block_db findInst $name] getBBox]
+  set halo [expr {int($macro_halo * 1000)}]
+  set channel [expr {int($macro_channel * 1000)}]
+  odb::dbBlockage_create $block_db [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+  set soft [odb::dbBlockage_create $block_db [expr {[$box xMin] - $channel}] [$box yMin] [expr {[$box xMin] - $halo}] [$box yMax]]
+  $soft setSoft
+}
+
+# Place west and east pins level with the partitions' pins
+# Each top pin is placed at the height of the partition pin it feeds, so
+# the port buffers sit in the side margins and the wires run straight.
+foreach port {0 1 2 3} {
+  set partition [$block_db findInst u_port$port]
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      set name [$bterm getName]
+      if {![regexp {^(rx|tx)[0-3]_} $name -> side]} {
+        continue
+      }
+      set y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2000.0}]
+      set tech_layer [[ord::get_db_tech] findLayer $edge_pin_layer]
+      set pitch [expr {[$tech_layer getPitch] / 1000.0}]
+      set offset [expr {[$tech_layer getOffset] / 1000.0}]
+      set y [expr {$offset + round(($y - $offset) / $pitch) * $pitch}]
+      set x [expr {$side eq "rx" ? 0 : $die_width}]
+      place_pin -pin_name $name -layer $edge_pin_layer -location [list $x $y] -pin_size {0.096 0.024} -force_to_die_boundary
+    }
+  }
+}
+
+# Place the event record pins on the east edge beside the FIFO
+set evt_slots [concat [port_bits {evt_valid evt_ready}] [port_bits {evt_data[*]}]]
+place_edge_pins $evt_slots east $edge_pin_layer [expr {[lindex $core_band 0] + 1}] [expr {[lindex $core_band 1] - 1}]
+
+# Place the clock pin at the middle of the north edge
+place_north_pin clk_core $north_pin_layer [expr {$die_width / 2}]
+
+# Insert taps and end caps, with rows cut around every macro
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Build the power grid: rails, M5 and M6 straps in the top's own area, M7 straps
+# over everything, and the M8 and M9 mesh under the bumps
+# The cut pitches keep pdngen's via arrays to the kit's via spacing.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Join the partitions from M7 onto their M6 straps
+define_pdn_grid -name partitions -macro -cells lbc_port -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# Join the SRAMs from M5 onto their M4 rails
+define_pdn_grid -name srams -macro -cells {fakeregfile_128x64 fakeregfile_64x64} -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid srams -layers {M4 M5}
+pdngen

@@ -1,0 +1,56 @@
+# Top level settings
+
+# Cells, macros and constraints
+set vts {LVT RVT SLVT}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *SDF* *ICG* DFFHQx4* *_ASAP7_75t_SL}
+set sdc constraints/lbc_top.func.sdc
+set partition_views [file dirname $out]/lbc_port
+set macro_lefs [list \
+  $kit_dir/lef/fakeregfile_128x64.lef \
+  $kit_dir/lef/fakeregfile_64x64.lef \
+  $partition_views/lbc_port.lef]
+set macro_libs [list \
+  $kit_dir/lib/NLDM/fakeregfile_128x64.lib \
+  $kit_dir/lib/NLDM/fakeregfile_64x64.lib \
+  $partition_views/lbc_port_CORNER.lib]
+
+# Die and bands, south to north, in rows of 0.27 um
+# Port strips are 141 rows (the partition's height), the channels between
+# ports 30 rows (8.1 um) and the core band 207 rows (55.89 um). The north
+# band takes what is left of the die, 9.72 um with the core margin.
+set die_width 200.016
+set die_height 235.17
+set core_margin 1.08
+set partition_x 3.996
+set partition_y {187.38 141.21 47.25 1.08}
+set partition_orient {MX MX R0 R0}
+set core_band {85.32 141.21}
+
+# Macro row along the middle of the core band, west to east
+# Every macro has its pins on its west edge, with a channel on that side.
+set macro_order {
+  u_engine.u_symbol0.u_macro u_engine.u_symbol1.u_macro u_engine.u_symbol2.u_macro u_engine.u_symbol3.u_macro
+  u_engine.u_flow0.u_macro u_engine.u_flow1.u_macro
+  u_engine.u_symbol4.u_macro u_engine.u_symbol5.u_macro u_engine.u_symbol6.u_macro u_engine.u_symbol7.u_macro
+  u_event_fifo.u_fifo_high.u_macro u_event_fifo.u_fifo_low.u_macro
+}
+set macro_channel 5.0
+set macro_halo 1.0
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+set edge_pin_layer M4
+set north_pin_layer M5
+
+# Pins by edge
+set west_pins {rx*}
+set east_pins {tx* evt_*}
+set north_pins {clk_core div_sync rst_n rst_axi_n axi_* rt_time* scan_* test_mode}
+
+# Scan
+set scan_chains 4
+set first_scan_chain 16
+
+# Placement
+set place_density 0.60

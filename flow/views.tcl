@@ -1,0 +1,36 @@
+# Hardened block views
+
+set block $::env(BLOCK)
+set out $::env(OUT)
+set corner $::env(CORNER)
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/lib/kit.tcl
+source $flow_dir/lib/stage.tcl
+source $flow_dir/$block/setup.tcl
+set_thread_count $::env(THREADS)
+
+# Read the placed level without the clock port's driver
+# Only the corner of this view is loaded, because with several loaded
+# every model gets the slow corner's clock-to-output.
+read_kit $vts [list $corner] $macro_lefs $macro_libs
+read_db $out/3_place.odb
+set ::lbc_timing_view 1
+read_constraints $sdc
+set_kit_rc
+
+# Drop the divided clock
+# The model writer gives no arcs for a clock generated on an inner pin, so
+# registers behind the divider's gate are modelled on clk_core, and the level
+# above puts the divided clock on the block's clock pin.
+foreach clock [get_clocks -quiet {clk_p2}] {
+  delete_generated_clock $clock
+}
+estimate_parasitics -placement
+
+# Write the timing model
+write_timing_model -library_name ${block}_[string toupper $corner] -cell_name $block $out/${block}_[string toupper $corner].lib
+
+# Write the abstract with its occupied layers blocked
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $out/$block.lef
+}

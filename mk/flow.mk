@@ -1,0 +1,91 @@
+# Physical flow: synthesis, floorplan, placement and block views
+
+FLOW_VTS ?= LVT RVT
+FLOW_PERIOD_PS ?= 888.9
+OPENROAD ?= openroad
+YOSYS ?= yosys
+
+RTL_FILES := rtl/lbc_pkg.sv $(filter-out rtl/lbc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+
+# Stage keys
+# A stage is redone only when the content of its inputs changes: its stamp
+# is named after a hash of those files, its settings and the key of the
+# stage before it, so file dates never matter.
+content_key = $(shell { echo '$(2)'; sha256sum $(1); } | sha256sum | cut -c1-16)
+
+key_synth_lbc_port := $(call content_key,$(RTL_FILES) flow/synth.tcl $(FLOW_LIB),lbc_port $(FLOW_VTS) $(FLOW_PERIOD_PS))
+key_synth_lbc_top := $(call content_key,$(RTL_FILES) flow/synth.tcl $(FLOW_LIB),lbc_top lbc_port $(FLOW_VTS) $(FLOW_PERIOD_PS))
+key_floorplan_lbc_port := $(call content_key,flow/floorplan.tcl $(FLOW_LIB) $(wildcard flow/lbc_port/*.tcl) $(wildcard constraints/*.sdc),$(key_synth_lbc_port))
+key_place_lbc_port := $(call content_key,flow/place.tcl,$(key_floorplan_lbc_port))
+key_views_lbc_port := $(call content_key,flow/views.tcl,$(key_place_lbc_port))
+key_floorplan_lbc_top := $(call content_key,flow/floorplan.tcl $(FLOW_LIB) $(wildcard flow/lbc_top/*.tcl) $(wildcard constraints/*.sdc),$(key_synth_lbc_top) $(key_views_lbc_port))
+key_place_lbc_top := $(call content_key,flow/place.tcl,$(key_floorplan_lbc_top))
+
+# Stage rule: $(1) block, $(2) stage, $(3) output, $(4) stage it follows,
+# $(5) command
+# A stamp whose output is gone no longer counts.
+define flow_stage
+stamp_$(2)_$(1) := $(BUILD)/$(1)/stamps/$(2).$(key_$(2)_$(1))
+ifeq ($$(wildcard $(BUILD)/$(1)/$(3)),)
+$$(shell rm -f $$(stamp_$(2)_$(1)))
+endif
+.PHONY: $(2)-$(1)
+$(2)-$(1): $$(stamp_$(2)_$(1))
+$$(stamp_$(2)_$(1)): | $(4)
+	@mkdir -p $(BUILD)/$(1)/stamps $(BUILD)/$(1)/reports
+	@echo "Running $(2) of $(1)"
+	@/usr/bin/time -f "$(2) $(1) %e s" -o $(BUILD)/$(1)/reports/$(2).time $(5) > $(BUILD)/$(1)/$(2).log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/$(2).log; echo "$(2) of $(1) failed, see $(BUILD)/$(1)/$(2).log"; exit 1; }
+	@cat $(BUILD)/$(1)/reports/$(2).time
+	@rm -f $(BUILD)/$(1)/stamps/$(2).*
+	@touch $$@
+endef
+
+flow_env = BLOCK=$(1) OUT=$(BUILD)/$(1) THREADS=$(THREADS)
+synth_command = env $(call flow_env,$(1)) VTS="$(FLOW_VTS)" PERIOD_PS=$(FLOW_PERIOD_PS) BLACKBOXES="$(2)" RTL_FILES="$(RTL_FILES)" $(YOSYS) -c flow/synth.tcl
+openroad_command = env $(call flow_env,$(1)) $(2) $(OPENROAD) -no_init -exit flow/$(3).tcl
+views_command = sh -c '$(call openroad_command,$(1),CORNER=ss,views) && $(call openroad_command,$(1),CORNER=tt,views) && $(call openroad_command,$(1),CORNER=ff,views)'
+
+$(eval $(call flow_stage,lbc_port,synth,1_synth.v,,$(call synth_command,lbc_port,)))
+$(eval $(call flow_stage,lbc_port,floorplan,2_floorplan.odb,$(stamp_synth_lbc_port),$(call openroad_command,lbc_port,,floorplan)))
+$(eval $(call flow_stage,lbc_port,place,3_place.odb,$(stamp_floorplan_lbc_port),$(call openroad_command,lbc_port,,place)))
+$(eval $(call flow_stage,lbc_port,views,lbc_port_FF.lib,$(stamp_place_lbc_port),$(call views_command,lbc_port)))
+$(eval $(call flow_stage,lbc_top,synth,1_synth.v,,$(call synth_command,lbc_top,lbc_port)))
+$(eval $(call flow_stage,lbc_top,floorplan,2_floorplan.odb,$(stamp_synth_lbc_top) $(stamp_views_lbc_port),$(call openroad_command,lbc_top,,floorplan)))
+$(eval $(call flow_stage,lbc_top,place,3_place.odb,$(stamp_floorplan_lbc_top),$(call openroad_command,lbc_top,,place)))
+
+# Layout pictures of the placed levels
+define flow_image
+.PHONY: image-$(1)
+image-$(1): place-$(1)
+	env OUT=$(BUILD)/$(1) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui flow/image.tcl > $(BUILD)/$(1)/image.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/image.log; exit 1; }
+	@test -s $(BUILD)/$(1)/3_place.png || { tail -20 $(BUILD)/$(1)/image.log; echo "No picture written"; exit 1; }
+	@echo "Picture in $(BUILD)/$(1)/3_place.png"
+endef
+
+# Floorplan and scan targets on the placed database
+define flow_check
+.PHONY: check-floorplan-$(1)
+check-floorplan-$(1): place-$(1)
+	env BLOCK=$(1) OUT=$(BUILD)/$(1) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+endef
+
+$(foreach block,lbc_port lbc_top,$(eval $(call flow_image,$(block)))$(eval $(call flow_check,$(block))))
+
+# The check must fail on a copy of the placed partition with one rx_ pin
+# moved to the east edge.
+.PHONY: check-floorplan-selftest
+check-floorplan-selftest: place-lbc_port
+	env BLOCK=lbc_port OUT=$(BUILD)/lbc_port CASE_OUT=$(BUILD)/lbc_port/selftest.odb \
+	  $(OPENROAD) -no_init -exit tests/cases/floorplan_pin_on_wrong_edge.tcl > $(BUILD)/lbc_port/selftest.log 2>&1
+	@if env BLOCK=lbc_port OUT=$(BUILD)/lbc_port ODB=$(BUILD)/lbc_port/selftest.odb \
+	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/lbc_port/selftest_check.log 2>&1; then \
+	  echo "FAIL: check_floorplan passed a pin on the wrong edge"; exit 1; \
+	elif grep -Eq "^FAIL +pin_sides" $(BUILD)/lbc_port/selftest_check.log; then \
+	  grep -E "^FAIL +pin_sides" $(BUILD)/lbc_port/selftest_check.log; \
+	  echo "PASS: check_floorplan caught the misplaced pin"; \
+	else \
+	  tail -20 $(BUILD)/lbc_port/selftest_check.log; echo "FAIL: check_floorplan failed for another reason"; exit 1; \
+	fi
