@@ -30,7 +30,7 @@ ci-function:
 ci-flow: place-lbc_port check-floorplan-lbc_port check-floorplan-selftest
 
 # constraints and taps of every level before routing
-ci-early: place-lbc_port synth-lbc_top
+ci-early: place-lbc_port views-lbc_port synth-lbc_top
 	$(SIGNOFF) run signoff/lbc_port.toml --early $(BUILD)/lbc_port/3_place.odb --out $(BUILD)/signoff/early-lbc_port
 	$(SIGNOFF) run signoff/lbc_top.toml --early $(BUILD)/lbc_top/1_synth.v --out $(BUILD)/signoff/early-lbc_top
 
