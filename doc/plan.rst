@@ -66,7 +66,11 @@ Classification and lookup
 -------------------------
 
 The arrival time of a frame is the partition's radio time register at the
-edge at which P0 loads its start-of-packet word. The time tag is the running
+edge at which P0 loads its start-of-packet word. ``rt_time`` is captured at
+each clk_t4 edge and passes one clk_core register in the top and one at the
+partition boundary, so the arrival time is the ``rt_time`` value captured at
+the last clk_t4 edge that lies at least three clk_core cycles before that P0
+edge. The time tag is the running
 symbol number with a zero fraction. The difference d = arrival - tag is taken
 modulo P x 4096 into the range [-P x 2048, P x 2048) and is a 32-bit signed
 number. The message is early if d < EARLY, late if d > LATE, and on time

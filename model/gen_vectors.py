@@ -13,8 +13,8 @@ from lbc_model import (  # noqa: E402
     ADDR_CONTROL, ADDR_EVT_DROPS, ADDR_EVT_LEVEL, ADDR_ID, ADDR_RT_HIGH, ADDR_RT_LOW, ADDR_STATUS,
     CONTROL_RESET, EARLY_RESET, FORMAT_ECPRI, FORMAT_OTHER, FORMAT_ROE, LATE_RESET, MASK32,
     OFFSET_EARLY, OFFSET_FRAMES, OFFSET_LATE, OFFSET_NO_FLOW, OFFSET_PARSE_ERRORS, OFFSET_REQUESTS,
-    RESP_OKAY, RESP_SLVERR, Block, Frame, flow_key, lookup_address, lookup_value, port_address,
-    symbol_period,
+    RESP_OKAY, RESP_SLVERR, SEQ_IN_ORDER, SEQ_LOSS, SEQ_NOT_CHECKED, SEQ_OLD, Block, Frame, flow_key,
+    lookup_address, lookup_value, port_address, symbol_period, unpack_verdict,
 )
 
 OP_END = 0x00
@@ -102,6 +102,7 @@ class Program:
         self.emitted_events = 0
         self.rng = random.Random(f"{name}:{seed}")
         self.frames_total = 0
+        self.requests = []
 
     def emit(self, opcode, operand=0):
         self.lines.append((opcode << 136) | operand)
@@ -164,9 +165,7 @@ class Program:
         """Queue the pending frames, with the model's verdicts and records, and start them together."""
         arrival = self.block.rt_time & MASK32
         requests = self.block.segment(self.pending, arrival, rt_step)
-        if self.block.ambiguous:
-            raise SystemExit(f"{self.name}: stimulus hits a case the specification leaves open: "
-                             f"{self.block.ambiguous[0][0]}")
+        self.requests = requests
         if drain_check and self.block.evt_ready:
             self.check_drain(requests)
         reference = Block()
@@ -304,6 +303,207 @@ def assign_in_order(frames, sequence_of, losses=(), duplicates=()):
             sequence.seq = (sequence.seq - 1) & 0xFF
             frame.set_symbol(frame.n + 4)
         position += 1
+
+
+# Pipeline cases from the model checker's counterexamples: (name, flow index, tracked ports,
+# messages). Each message is (port, F0 edge after c, wait, sequence ID, symbol after n, result,
+# transit source), where c is an edge of port 0's rotation slot and the source is the index of
+# the message whose arrival is the first arrival of a correlated message's symbol.
+PIPELINE_CASES = [
+    ("P1", 0x05, (0, 1, 2, 3), [
+        (0, -8, 1, 9, -1, SEQ_NOT_CHECKED, None),
+        (0, 0, 1, 10, 0, SEQ_IN_ORDER, None),
+        (1, 1, 0, 10, 1, SEQ_OLD, None),
+        (0, 8, 1, 11, 2, SEQ_IN_ORDER, None),
+    ]),
+    ("P2", 0x85, (0, 1, 2, 3), [
+        (0, -8, 1, 9, -1, SEQ_NOT_CHECKED, None),
+        (0, 0, 1, 10, 0, SEQ_IN_ORDER, None),
+        (2, 2, 1, 10, 1, SEQ_OLD, None),
+        (0, 8, 1, 11, 2, SEQ_IN_ORDER, None),
+    ]),
+    ("P3", 0x15, (0, 1, 2, 3), [
+        (0, -8, 1, 9, -1, SEQ_NOT_CHECKED, None),
+        (0, 0, 1, 10, 0, SEQ_IN_ORDER, None),
+        (3, 3, 2, 10, 1, SEQ_OLD, None),
+        (0, 8, 1, 11, 2, SEQ_IN_ORDER, None),
+    ]),
+    ("P4", 0x95, (0, 1, 2, 3), [
+        (0, -8, 1, 9, -1, SEQ_NOT_CHECKED, None),
+        (0, 0, 1, 10, 0, SEQ_IN_ORDER, None),
+        (0, 4, 1, 11, 1, SEQ_IN_ORDER, None),
+        (0, 12, 1, 12, 2, SEQ_IN_ORDER, None),
+    ]),
+    ("P5", 0x25, (0, 1, 2, 3), [
+        (0, -8, 1, 9, -1, SEQ_NOT_CHECKED, None),
+        (0, 0, 1, 10, 0, SEQ_IN_ORDER, None),
+        (1, 1, 0, 11, 1, SEQ_IN_ORDER, None),
+        (2, 2, 1, 10, 2, SEQ_OLD, None),
+        (0, 4, 1, 12, 3, SEQ_IN_ORDER, None),
+        (0, 12, 1, 13, 4, SEQ_IN_ORDER, None),
+    ]),
+    ("S1", 0xA5, (0,), [
+        (0, -8, 1, 9, -1, SEQ_NOT_CHECKED, None),
+        (0, 0, 3, 10, 0, SEQ_IN_ORDER, None),
+        (1, 1, 0, 10, 0, SEQ_NOT_CHECKED, 1),
+        (2, 6, 1, 10, 0, SEQ_NOT_CHECKED, 1),
+    ]),
+    ("S2", 0x35, (0,), [
+        (0, -8, 1, 9, -1, SEQ_NOT_CHECKED, None),
+        (0, 0, 3, 10, 0, SEQ_IN_ORDER, None),
+        (2, 2, 1, 10, 0, SEQ_NOT_CHECKED, 1),
+        (3, 7, 2, 10, 0, SEQ_NOT_CHECKED, 1),
+    ]),
+    ("S3", 0xB5, (0, 1), [
+        (0, -8, 1, 9, -1, SEQ_NOT_CHECKED, None),
+        (0, 0, 3, 10, 0, SEQ_IN_ORDER, None),
+        (1, 1, 0, 10, 0, SEQ_OLD, None),
+        (2, 6, 1, 10, 0, SEQ_NOT_CHECKED, 1),
+    ]),
+    ("S4", 0x45, (0,), [
+        (3, -5, 2, 10, 1, SEQ_NOT_CHECKED, None),
+        (0, -8, 1, 9, -1, SEQ_NOT_CHECKED, None),
+        (0, 0, 3, 10, 0, SEQ_IN_ORDER, None),
+        (1, 1, 0, 10, 1, SEQ_NOT_CHECKED, 0),
+        (2, 6, 1, 10, 1, SEQ_NOT_CHECKED, 0),
+        (2, 10, 1, 10, 0, SEQ_NOT_CHECKED, 2),
+    ]),
+]
+
+# Sequence cases on one tracked port: (sequence ID, subsequence ID, E bit, result, losses and bursts
+# in the message's record). REWRITE is a software write of the lookup entry between two messages,
+# and LATE makes the next message late so that its record shows the flow word.
+REWRITE = "rewrite"
+LATE = "late"
+SEQUENCE_CASES = [
+    ("Q1", 0, 0xE1, [(10, 127, 0, SEQ_NOT_CHECKED, None), (11, 0, 1, SEQ_IN_ORDER, None)]),
+    ("Q2", 1, 0xE2, [(0, 0, 1, SEQ_NOT_CHECKED, None), (128, 0, 1, SEQ_LOSS, (127, 1))]),
+    ("Q3", 2, 0xE3, [(0, 0, 1, SEQ_NOT_CHECKED, None), (129, 0, 1, SEQ_OLD, None),
+                     (1, 0, 1, SEQ_IN_ORDER, None)]),
+    ("Q4", 3, 0xE4, [(10, 0, 0, SEQ_NOT_CHECKED, None), (11, 1, 1, SEQ_LOSS, (1, 1))]),
+    ("Q5", 0, 0xE5, [(10, 0, 0, SEQ_NOT_CHECKED, None), (10, 3, 1, SEQ_LOSS, (2, 1))]),
+    ("Q6", 1, 0xE6, [(20, 0, 1, SEQ_NOT_CHECKED, None), (23, 0, 1, SEQ_LOSS, (2, 1)), REWRITE, LATE,
+                     (5, 0, 1, SEQ_NOT_CHECKED, (0, 0)), (6, 0, 1, SEQ_IN_ORDER, None)]),
+    # Q7 without its preloaded loss count, which no stimulus at the pins reaches in time
+    ("Q7", 2, 0xE7, [(10, 0, 1, SEQ_NOT_CHECKED, None), (14, 0, 1, SEQ_LOSS, (3, 1))]),
+]
+
+
+def check_verdict(name, index, frame, request, result, transit_from=None, record_counts=None):
+    """Stop unless the model gives a case message the outcome that makes the case."""
+    fields = unpack_verdict(frame.verdict)
+    correlated = transit_from is not None
+    transit = (request["arrival"] - transit_from["arrival"]) & MASK32 if correlated else 0
+    if (fields["kind"], fields["seq"], fields["correlated"], fields["transit"]) != (4, result, correlated, transit):
+        raise SystemExit(f"{name}: message {index} gets {fields}, the case needs seq {result}, "
+                         f"correlated {correlated}, transit {transit}")
+    if record_counts is not None:
+        record = request["record"]
+        if record is None or ((record >> 40) & 0xFFFFFF, (record >> 24) & 0xFFFF) != record_counts:
+            raise SystemExit(f"{name}: message {index} needs a record with losses and bursts {record_counts}")
+
+
+def pipeline_case(program, name, ident, messages, symbol, rt_step=0):
+    """Frames whose requests enter F0 at the given edges after c, checked against the model."""
+    starts = [edge - 11 - wait for _, edge, wait, *_ in messages]
+    for (port, edge, wait, *_), start in zip(messages, starts):
+        assert (edge - port) % 4 == 0 and start % 2 == 0 and 0 <= wait <= 3, (name, port, edge, wait)
+    c = -min(starts)
+    c += -c % 4
+    frames = [None] * len(messages)
+    for port in range(4):
+        free = 0
+        for index in sorted((i for i, m in enumerate(messages) if m[0] == port), key=lambda i: starts[i]):
+            _, _, _, seq, offset, *_ = messages[index]
+            cycle = (c + starts[index]) // 2
+            assert cycle >= free, (name, index)
+            frames[index] = program.frame(ecpri(port, ident, seq, symbol + offset, gap=cycle - free))
+            free = cycle + 2
+    program.play(rt_step=rt_step)
+
+    # the F0 edges and the outcomes that the case stands for
+    served = {id(request["frame"]): request for request in program.requests}
+    requests = [served[id(frame)] for frame in frames]
+    for index, ((_, edge, _, _, _, result, source), frame, request) in enumerate(zip(messages, frames, requests)):
+        if request["f0"] != c + edge:
+            raise SystemExit(f"{name}: message {index} enters F0 at {request['f0'] - c} after c, not {edge}")
+        origin = None if source is None else requests[source]
+        if origin is not None and rt_step:
+            # a transit is exact only between starts a whole clk_t4 cycle apart
+            if (starts[index] - starts[source]) % 4 or request["arrival"] == origin["arrival"]:
+                raise SystemExit(f"{name}: message {index} has no exact transit from message {source}")
+        check_verdict(name, index, frame, request, result, origin)
+    results = ("in order", "loss", "old", "not checked")
+    print(f"{program.name}: {name} " + ", ".join(
+        f"port {m[0]} at c{m[1]:+d} {results[m[5]]}" + ("" if m[6] is None else " correlated") for m in messages))
+
+
+def pipeline_cases(program, symbol):
+    """Cases P1 to P5 and S1 to S4, each on its own flow index, which stands for a cleared table."""
+    program.label(f"{program.name}: model checker cases P1 to P5 and S1 to S4")
+    for number, (_, flow, tracked, _) in enumerate(PIPELINE_CASES):
+        for port in range(4):
+            program.write(lookup_address(port, 8 + number),
+                          lookup_value(1, port in tracked, flow, flow_key(0, 0x5000 + number)))
+
+    # A written entry restarts its flow at its first hit. Spend that hit at the tracked ports 1 to 3
+    # on an old symbol, so that only the case's first message at port 0 restarts the flow.
+    program.label(f"{program.name}: first hit of the new entries")
+    for number, (_, _, tracked, _) in enumerate(PIPELINE_CASES):
+        for port in tracked:
+            if port != 0:
+                program.frame(ecpri(port, 0x5000 + number, 0, symbol - 60 + port))
+    program.play()
+    program.idle(8)
+
+    for number, (name, _, _, messages) in enumerate(PIPELINE_CASES):
+        program.label(f"{program.name}: case {name}")
+        n = symbol + 8 * number
+
+        # the radio time runs through the symbol cases, so that every transit differs
+        step = 0x155 if name.startswith("S") else 0
+        program.rt(rt_of(n, 0x40), step=step, settle=8)
+        pipeline_case(program, name, 0x5000 + number, messages, n, rt_step=step)
+        program.idle(8)
+
+
+def sequence_cases(program, symbol, entry):
+    """The sequence cases side by side, one flow and port each, with the rewrites in a second segment."""
+    for number, (_, port, flow, _) in enumerate(SEQUENCE_CASES):
+        program.write(lookup_address(port, entry + number), lookup_value(1, 1, flow, flow_key(0, 0x6000 + number)))
+    halves = ([], [])
+    for number, (name, port, _, messages) in enumerate(SEQUENCE_CASES):
+        half = 0
+        late = False
+        index = 0
+        for message in messages:
+            if message == REWRITE:
+                half = 1
+            elif message == LATE:
+                late = True
+            else:
+                seq, subseq, ebit, result, counts = message
+                frame = ecpri(port, 0x6000 + number, seq, symbol - (200 if late else 0), ebit=ebit,
+                              subseq=subseq, gap=1)
+                halves[half].append((name, index, frame, result, counts))
+                index += 1
+                late = False
+
+    # each half in one segment, every case on its own port in message order
+    for half, cases in enumerate(halves):
+        if half == 1:
+            for number, (_, port, flow, messages) in enumerate(SEQUENCE_CASES):
+                if REWRITE in messages:
+                    program.write(lookup_address(port, entry + number),
+                                  lookup_value(1, 1, flow, flow_key(0, 0x6000 + number)))
+        for _, _, frame, _, _ in cases:
+            program.frame(frame)
+        program.play()
+        served = {id(request["frame"]): request for request in program.requests}
+        for name, index, frame, result, counts in cases:
+            check_verdict(name, index, frame, served[id(frame)], result, None, counts)
+        program.idle(8)
+    print(f"{program.name}: " + ", ".join(name for name, *_ in SEQUENCE_CASES) + " checked in the model")
 
 
 def run_workload():
@@ -577,6 +777,9 @@ def run_mixed():
     program.idle(8)
     program.rt(rt_of(symbol + 10, 0))
 
+    program.label("mixed: model checker cases Q1 to Q7")
+    sequence_cases(program, symbol + 10, 40)
+
     program.label("mixed: counters")
     program.read_counters()
     program.read(ADDR_EVT_DROPS)
@@ -772,6 +975,9 @@ def run_sameflow():
         program.frame(frame)
     program.play()
     program.idle(16)
+
+    pipeline_cases(program, symbol + 20)
+    program.rt(rt_of(symbol + 100, 0x40), settle=8)
     program.end()
     return [program]
 

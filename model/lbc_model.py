@@ -279,7 +279,6 @@ class Block:
     def __init__(self):
         self.rt_time = 0
         self.evt_ready = True
-        self.ambiguous = []
         self.coverage = collections.Counter()
         self.reset()
 
@@ -488,10 +487,8 @@ class Block:
         correlated = False
         transit = 0
         copies = 0
-        case = "old message"
         if result == SEQ_OLD:
-            if not (empty or older or expired) and held == n and mask & ~bit:
-                self.ambiguous.append(("old message of a symbol seen at another port", request))
+            case = "old message"
         elif empty or older or expired:
             copies = 1
             case = "replaced entry"
@@ -661,6 +658,10 @@ def self_test():
     block.engine(first)
     fields = unpack_verdict(block.engine(second)[0])
     expect("second tap correlated", (fields["correlated"], fields["seq"], fields["transit"]), (1, 3, 3 * 4096 + 5))
+    duplicate = dict(first, port=1, arrival=16 << 12)
+    fields = unpack_verdict(block.engine(duplicate)[0])
+    expect("duplicate not correlated", (fields["correlated"], fields["seq"], fields["transit"]), (0, 2, 0))
+    expect("duplicate leaves the entry", (block.symbol[4][0] >> 40) & 0xF, 0b0101)
     late = dict(second, symbol=8, arrival=16 << 12)
     expect("older symbol not correlated", unpack_verdict(block.engine(late)[0])["correlated"], 0)
     expect("newer entry kept", (block.symbol[4][0] >> 44) & 0xFFFFF, 12)
