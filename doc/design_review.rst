@@ -46,7 +46,7 @@ First review
      - The wrapper adds no register, so a read at or before the write's edge
        returns the old word and a two-deep forward is exact. The symbol path
        gets a second forward register after R.
-     - Murphi pipeline model; ``adjacent``
+     - Murphi pipeline model; ``sameflow`` (cases P1 to P5, S1 to S4)
    * - R4
      - serious
      - ``rst_n`` alone clears an AXI read in flight and the slave waits for
@@ -56,7 +56,7 @@ First review
        clear and before the phase load, answers a cut-off transaction with
        SLVERR and tags ``cfg_`` transfers so that stale responses are
        dropped.
-     - ``resets``
+     - ``reset_1``, ``reset_2``
    * - R5
      - serious
      - ``div_sync`` arrives before reset release and is cleared, so the
@@ -65,7 +65,8 @@ First review
      - Neither the dividers nor the ``div_sync`` pipeline are reset. The
        first pulse after ``rst_n`` asserts loads the dividers; later pulses
        are only compared and a mismatch is flagged.
-     - ``phase``; four-state start-up simulation
+     - ``phase``; divider proof (``make formal``); the four-state start-up
+       simulation is not written yet
    * - R6
      - serious
      - ``rst_n`` falls just after a clk_p2 edge while ``rx_valid`` is high; a
@@ -74,7 +75,7 @@ First review
      - Superseded by R12: reset is synchronized on both edges and
        ``rx_ready`` falls at the edge at which the port's pipeline enters
        reset, so no word is taken while the logic behind it is in reset.
-     - ``resets``
+     - ``reset_1``, ``reset_2``
    * - R7
      - minor
      - A start of packet without an end of packet followed by another start
@@ -136,7 +137,7 @@ Second review
      - Both edges of each reset are synchronized. ``rx_ready`` and the AXI
        slave's view of the core reset come from registers on their own
        clocks.
-     - ``resets``
+     - ``reset_1``, ``reset_2``
    * - R13
      - serious
      - The flow state had no "expected sequence known" flag, so the first
@@ -162,4 +163,4 @@ Second review
        live logic.
      - The AXI readies stay low until the phase is loaded, and a load that
        changes the phase lengthens the divided period and never shortens it.
-     - ``phase``
+     - ``phase``; divider proof (``make formal``)
