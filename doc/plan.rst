@@ -12,8 +12,9 @@ clk_p2 cycles after it enters, and the end-of-packet word of each frame carries
 its verdict. The block is built on ASAP7 for 1.125 GHz at the SS corner
 (0.63 V, 100 C).
 
-Ports, registers and the bit formats are in the interface guide. This
-document gives the function, the pipeline, clocks and resets.
+Ports, registers and bit formats are given in Gilgit-LBC interface. What you
+connect at each edge of the block is summarized in Gilgit-LBC integration
+notes.
 
 Message parsing
 ---------------
@@ -91,18 +92,18 @@ writes it back. Only a request with ``req_track`` set changes the word. For an
 untracked request the sequence result is 3 and the word is unchanged.
 
 For a tracked request, the word is first cleared if ``req_restart`` is set.
-If ``known`` is clear, the message only sets the expected sequence: the
+If ``known`` is clear, the message only sets the expected sequence. The
 result is 3 and ``run`` becomes 255. Otherwise, with d = (seq - exp_seq)
 modulo 256:
 
-=================================== ========== ========================================
-Case                                Result     Update
-=================================== ========== ========================================
-d = 0 and sub = exp_sub             in order   run + 1 (saturating)
-d = 0 and sub > exp_sub             loss       losses + (sub - exp_sub)
-1 <= d <= 127                       loss       losses + d
-d = 0 and sub < exp_sub, or d >= 128 old       none
-=================================== ========== ========================================
+===================================== ========== ========================================
+Case                                  Result     Update
+===================================== ========== ========================================
+d = 0 and sub = exp_sub               in order   run + 1 (saturating)
+d = 0 and sub > exp_sub               loss       losses + (sub - exp_sub)
+1 <= d <= 127                         loss       losses + d
+d = 0 and sub < exp_sub, or d >= 128  old        none
+===================================== ========== ========================================
 
 After an in-order or loss message, or the first one, the expected sequence is
 (seq + 1, 0) if the E bit is set or the subsequence ID is 127, and (seq, sub +
@@ -153,6 +154,7 @@ dropped and counted, and the next record written carries the number dropped
 since the previous written record. The FIFO is read on clk_t4, one record per
 cycle while ``evt_ready`` is high.
 
+
 Pipeline
 --------
 
@@ -172,9 +174,9 @@ B1        clk_core  9      Partition boundary register, request strobe out
 T0        clk_core  10     Top capture register, one per port
 wait      clk_core  11..   0 to 3 cycles until the port's rotation slot
 F0        clk_core  11+w   Slot mux, flow read address sampled by the macro
-F1        clk_core  12+w   Flow compare and update with bypass; symbol read
-S1        clk_core  13+w   Symbol compare and update with bypass; flow write
-R         clk_core  14+w   Response and event record registers; symbol write
+F1        clk_core  12+w   Flow compare and update with bypass, symbol read
+S1        clk_core  13+w   Symbol compare and update with bypass, flow write
+R         clk_core  14+w   Response and event record registers, symbol write
 hold      clk_core  18     Response register of the port (held 2 cycles)
 B2        clk_core  19     Partition boundary register, response in
 V         clk_p2    20     Verdict entry (clk_p2 cycle 10)
@@ -185,9 +187,30 @@ The rotation gives port k the slot at every clk_core edge whose count since
 the divider phase is k modulo 4, so the wait w is 0 or 2 for one parity of
 port number and 1 or 3 for the other. The port's response register loads
 4 - w cycles after R and holds for two cycles, so every response is in B2 at
-edges 19 and 20 and the clk_p2 edge at 20 takes it. Verdicts of frames that make no
-request are delayed in the partition to the same clk_p2 cycle, so a port's
-verdicts enter in frame order.
+edges 19 and 20 and the clk_p2 edge at 20 takes it. Verdicts of frames that
+make no request are delayed in the partition to the same clk_p2 cycle, so a
+port's verdicts enter in frame order.
+
+Latency
+~~~~~~~
+
+Every word leaves the east pins exactly 11 clk_p2 cycles after P0 takes it at
+the west pins. This holds on every port, for every frame type and for every
+word of a frame, because the delay line is 12 ranks of clk_p2 registers (P0
+and 11 more) and never stalls. The requirements allow at most 12 cycles, so
+the line is one cycle inside the limit.
+
+The verdict sets the length of the line. Count clk_p2 cycles from the edge at
+which P0 loads a frame's start-of-packet word (cycle 0). A request that waits
+three slots reaches B2 at clk_core edge 19, so the verdict entry of every frame
+is loaded at cycle 10. The start-of-packet word enters the last rank at cycle
+11 and moves the entry into the holding register at that edge. The
+end-of-packet word of a minimum frame enters P0 at cycle 1, reaches the last
+rank at cycle 12 and takes the verdict from the holding register there. A
+one-word frame takes the entry directly at cycle 11. With a line of 10 cycles
+the start-of-packet word would reach the last rank at cycle 10, the same edge
+at which the entry loads, and its frame would miss the verdict (Design review,
+First review, R1). Eleven cycles is therefore the shortest line that works.
 
 Verdict delivery
 ~~~~~~~~~~~~~~~~
@@ -227,41 +250,565 @@ At reset release the top writes zero to all 128 addresses of the ten table
 macros, one address per cycle, and the partitions hold ``rx_ready`` low until
 that ends.
 
-Clocks and dividers
--------------------
+Clocks
+------
 
-Every divider is a register that drives the enable of a clock gate, and the
-divided clock is the gate's output. The edge at which the north-edge register
-captures ``div_sync`` is count 0. clk_p2 and clk_t2 rise at even counts and
-clk_t4 at multiples of 4, and the rotation slot at count c belongs to port c
-modulo 4. ``div_sync`` is registered the same number of times on every path to
-a divider. The first pulse after ``rst_n`` asserts loads every divider. A load
-that changes the phase lengthens the divided period and never shortens it.
-Later pulses are compared with the running phase, and a mismatch sets the phase
-error flag without a reload.
+The block has one clock input, clk_core at 1.125 GHz, and makes every other
+functional clock itself. A divider is a register that drives the enable of a
+clock gate (``lbc_clock_gate``, a wrapper of the kit's ICG cell), and the
+divided clock is the gate's output. The divided clocks therefore share the clk_core tree down to
+their gate, and a register on a divided clock can be balanced against the
+clk_core register at the other end of a 2:1 or 4:1 path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Defined at
+     - Period (ps)
+     - Waveform
+     - Mode
+   * - clk_core
+     - Port ``clk_core`` of both levels
+     - 888.9
+     - Root
+     - func
+   * - clk_p2
+     - GCLK of ``u_divider.u_gate.u_cell`` in ``lbc_port``
+     - 1777.8
+     - clk_core edges {1 2 5}
+     - func
+   * - clk_t2
+     - GCLK of ``u_divider_t2.u_gate.u_cell`` in ``lbc_top``
+     - 1777.8
+     - clk_core edges {1 2 5}
+     - func
+   * - clk_t4
+     - GCLK of ``u_divider_t4.u_gate.u_cell`` in ``lbc_top``
+     - 3555.6
+     - clk_core edges {1 2 9}
+     - func
+   * - clk_p2_0 to clk_p2_3
+     - Pin ``clk_core`` of ``u_port0`` to ``u_port3`` in ``lbc_top``
+     - 1777.8
+     - clk_core edges {1 2 5}
+     - func
+   * - scan_clk
+     - Port ``clk_core`` of both levels
+     - 10000
+     - Root
+     - shift
+
+The divided clocks are generated clocks on the gate outputs, because that is
+where the division takes place. A gate passes one clk_core pulse in two, or in
+four, so the divided clock rises with clk_core edge 1, falls with edge 2 and
+rises again with edge 5 (clk_p2 and clk_t2) or edge 9 (clk_t4). Its high phase
+is one clk_core high phase. The partition's timing model has no arcs for a
+clock generated on an inner pin, and it models the registers behind the gate on
+clk_core. The top therefore defines clk_p2_0 to clk_p2_3 on the partitions'
+clock pins and times the ``rx`` and ``tx`` pins of port k on clk_p2_k.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - Setup uncertainty
+     - 3% of each period (26.67 ps on clk_core, 53.34 ps on clk_p2 and
+       clk_t2, 106.67 ps on clk_t4, 300 ps on scan_clk)
+     - The requirements' figure
+   * - Hold uncertainty
+     - 8 ps on every clock
+     - The requirements' figure
+   * - OCV derate
+     - 5% early and 5% late on every cell and net delay
+     - The requirements ask for setup at SS and hold at SS and FF with 5% OCV
+   * - SRAM derate
+     - 10% early and 10% late on the cell delays of the ``fakeregfile``
+       macros
+     - The macros have only a typical view, which is read at every corner
+   * - ``test_mode``, ``scan_en``
+     - 0 in mode func, 1 in mode shift
+     - Mode func never shifts and never bypasses a gate or a synchronizer, and
+       mode shift only shifts
+   * - ``rst_n``, ``rst_axi_n``
+     - Maximum delay of 888.9 ps without clock latency, no hold check
+     - Both are asynchronous and feed only their synchronizers, so only the
+       wire is bounded
+   * - Port budgets
+     - Referred to the mean clock arrival at the port's registers
+     - The insertion delay of the tree must not eat the external budget
+
+The requirements also set a skew of 100 ps within each clock across all
+partitions, an insertion delay of 595 ps for clk_core and 714 ps for the
+divided clocks, and an arrival within 50 ps of each other for clk_core and the
+divided clock at both ends of every 2:1 and 4:1 path, at SS and FF. These apply
+to the clock tree described under Floorplan.
+
+Divider phase
+~~~~~~~~~~~~~
+
+The clock controller sends ``div_sync``, a registered pulse of one clk_core
+cycle, to set the phase of every divider in the block and in its neighbors. The
+edge at which the north-edge register of the top captures it is count 0.
+``div_sync`` passes the same number of registers on every path to a divider,
+and none of them is reset, so a pulse that arrives during reset still reaches
+every divider.
+
+===== ==============================================================
+Count Register that loads the pulse
+===== ==============================================================
+0     North-edge capture register in the top
+2     ``ctl_div_sync`` output register of the top
+3     Partition boundary register, and the top's own divider pulse
+      register
+4     Every divider samples the pulse, and a load sets its count to zero
+===== ==============================================================
+
+clk_p2 and clk_t2 rise at even counts and clk_t4 at multiples of 4, and the
+rotation slot at count c belongs to port c modulo 4. Every pulse that a divider
+samples while its clk_core reset is asserted loads the phase, and so does the
+first pulse after that reset ends. That first pulse after the reset also sets
+the divider's loaded flag. The clk_p2 and clk_t4 logic stays in reset until its
+divider is loaded, and ``rx_ready`` and the AXI ready signals stay low until
+then.
+
+Later pulses are compared with the running phase. A pulse whose distance from
+the loading pulse is not a multiple of the divider's ratio raises its phase
+error strobe and does not reload it. The strobe sets STATUS[2], which is
+sticky. You must therefore repeat ``div_sync``, if at all, at a multiple of 4
+clk_core cycles. A load that changes the phase lengthens one divided period
+and never shortens it, so no pulse can shorten a clock period in traffic.
+
+The divider's count and gate enable registers are not reset. After power-up
+they hold any value until the first clk_core edge, and the gate enable of that
+first cycle can let two clk_core pulses through in a row. This gives one
+divided period of a single clk_core cycle. It can only happen at the first
+clk_core edge after power-up, before any register holds a defined value.
+``rst_n`` must be low then, and the clk_p2 and clk_t4 logic stays in reset
+until the first phase load, so the short period has no effect on operation. The divider
+proofs (SymbiYosys, run by ``make formal`` for both ratios) show from any start
+state that every later divided period lasts at least the ratio in clk_core
+cycles, also across phase loads, that the first pulse after reset sets the
+phase and the loaded flag, and that a later pulse at another phase only raises
+the phase error strobe. Their check starts one cycle after power-up for the
+reason above, and a copy of the divider whose reload shortens a period fails
+the period check, as it should.
 
 Resets
 ------
 
-Both resets are synchronized on both edges, so every register sees reset
-assert and deassert at a clock edge of its own domain. Scan flops on ASAP7
-have no asynchronous reset, and every register resets synchronously.
+Both resets are active low and may be asserted and released at any time. Each
+enters a two-flop synchronizer in the top (``lbc_reset_sync``), ``rst_n`` on
+clk_core and ``rst_axi_n`` on clk_t2, and both edges pass through it. Every
+register behind a synchronizer therefore sees assertion and release at an edge
+of its own clock. Scan flops on ASAP7 have no asynchronous reset, so no
+register has one. Registers that hold state or settings have a synchronous
+reset, and pure data registers, the dividers and the ``div_sync`` pipeline have
+none.
 
-=============== ============================ ===========================================
-Reset           Domains                      Behavior
-=============== ============================ ===========================================
-``rst_n``       clk_core, clk_p2, clk_t4     Clears pipelines, starts the table clear;
-                                             divided domains stay in reset until the
-                                             phase load
-``rst_axi_n``   clk_t2                       Resets the AXI4-Lite slave alone; register
-                                             contents are kept
-=============== ============================ ===========================================
+.. list-table::
+   :header-rows: 1
 
-``rx_ready`` is a clk_p2 register that falls at the same edge at which the
-port's pipeline enters reset, so no word is taken while the logic behind it is
-in reset. A word taken before that edge is discarded with the rest of the
-pipeline. The AXI slave holds AWREADY, WREADY and ARREADY low while the
-clk_core domain is in reset, clearing tables or waiting for the phase load.
-A transaction cut off by ``rst_n`` is answered SLVERR. Each ``cfg_`` access
-carries a tag that changes at every ``rst_axi_n``, and a response with an old
-tag is dropped.
+   * - Reset
+     - Domains
+     - Minimum low time
+     - Behavior
+   * - ``rst_n``
+     - clk_core, clk_p2, clk_t4
+     - 4 clk_core cycles
+     - Clears every pipeline, the software registers, the lookup entries and
+       the event FIFO, and starts the table clear. The divided domains stay in reset until the
+       next phase load.
+   * - ``rst_axi_n``
+     - clk_t2
+     - 4 clk_core cycles
+     - Resets the AXI4-Lite slave alone. Register contents and traffic are
+       not affected.
+
+The minimum low time is given in Gilgit-LBC interface (section North edge).
+It is long enough for the following reasons:
+
+* A low level of 4 clk_core cycles spans two clk_t2 periods. The first flop
+  of the slower synchronizer (clk_t2) therefore samples it cleanly at one edge
+  at least, even when the other edge falls in its setup or hold window, and the
+  clk_core synchronizer samples it at three edges or more.
+* One synchronized cycle of reset clears every clk_core pipeline, because each
+  of their registers resets in one edge.
+* The divided domains do not depend on the length. The first edge of the
+  clk_core reset clears the loaded flag of every divider, and the clk_p2 and
+  clk_t4 logic then stays in reset until the first ``div_sync`` pulse after
+  the release, however short ``rst_n`` was.
+* The table clear starts when the clk_core reset starts and runs for 128 clk_core
+  cycles after it ends, so it needs no longer reset. The ready signals stay low
+  until it ends.
+* The AXI slave only needs to see the clk_core side close. That state lasts
+  from the synchronizer's output to the end of the table clear, whatever the
+  length of ``rst_n``.
+* The synchronized ``rst_axi_n`` lasts one clk_t2 cycle at least. This resets
+  the slave, and the configuration bridge on clk_core sees it and changes the
+  ``cfg_`` tag.
+
+No order between the two resets is required. At power-up you must hold both
+low until clk_core has run for at least 4 cycles, because every reset is
+synchronous.
+
+Assertion of ``rst_n``
+~~~~~~~~~~~~~~~~~~~~~~
+
+Counted in clk_core edges from the edge at which the synchronizer's first flop
+takes the low level, the synchronized reset falls at edge 2 and closes the
+clk_core side to the AXI slave at once. The top's clk_core logic is in reset
+from edge 4 and each partition's clk_core band from edge 5. The partition
+holds its clk_p2 logic in reset from edge 6. The clk_p2 side takes this into a
+register at its next edge, and at the clk_p2 edge after that ``rx_ready``
+falls and the delay line empties. ``rx_ready`` is a clk_p2 register, and it
+falls at the same edge at which the port's pipeline enters reset, within 10
+clk_core edges. No word is taken while the logic behind the port is in reset.
+A word taken at that edge or before it that has not left by then is discarded
+with the rest of the pipeline, and ``tx_valid`` stays low until the first word
+taken after the reset leaves. The clk_t4 logic, with the read side of the
+event FIFO, enters reset at the first clk_t4 edge that sees the synchronized
+reset or the cleared loaded flag of its divider.
+
+The AXI slave holds AWREADY, WREADY and ARREADY low while the clk_core side is
+in reset, clearing tables or waiting for the phase load. A transaction that is
+waiting for the clk_core side when it closes is answered SLVERR, with zero read
+data.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` alone resets everything except the AXI slave. The slave keeps its
+state, answers a transaction cut off by the reset with SLVERR and accepts no new
+one until the block is ready again. Register contents return to their reset
+values, the words in the delay lines and the records in the event FIFO are
+lost, and EVT_DROPS starts again from zero.
+
+``rst_axi_n`` alone resets the AXI slave and nothing else. Traffic continues,
+and no register changes. The slave drops its valid and ready outputs and
+abandons an access in progress. That access may already have reached its
+register, so a write cut off by ``rst_axi_n`` may or may not have taken effect.
+Each ``cfg_`` access carries a tag that changes at every ``rst_axi_n``, and a
+partition's late answer to the abandoned access carries the old tag and is
+dropped. You should assert ``rst_axi_n`` together with the reset of the AXI
+master.
+
+First access after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A master or MAC shell may present an access or a word in the first cycle after
+either reset ends. It is held, with its valid signal high and the block's ready
+low, until the block can take it, and it then completes normally.
+
+After ``rst_n`` the AXI ready signals and ``rx_ready`` stay low until the table
+clear has ended and every divider has loaded its phase. Counted from the edge
+at which the synchronizer's first flop takes the release, the top's clk_core
+reset ends at edge 4 and the table clear writes its last address at edge 132.
+The AXI slave can then raise its ready signals from edge 135, and the
+partitions raise ``rx_ready`` from about edge 137. This holds when a
+``div_sync`` pulse is sampled during the table clear, which is certain when
+``div_sync`` repeats at least every 128 clk_core cycles. Otherwise the ready
+signals wait for the first pulse.
+
+After ``rst_axi_n`` the slave leaves reset at the second clk_t2 edge after its
+synchronizer's first flop takes the release, and it raises AWREADY and WREADY,
+or ARREADY, at the next clk_t2 edge when a transaction is waiting. The first
+access gets its own answer, never the answer of an access abandoned by the
+reset.
+
+Scan
+----
+
+Every register is a scan flop except the four flops of the two reset
+synchronizers. After synthesis the flow replaces each plain DFFHQN by the SDFH
+of the same drive and threshold flavor, which has the same D, CLK and QN pins,
+and ties its SE pin to ``scan_en``. After global placement it stitches the
+scan flops into chains by location. Each partition has four chains and the top
+has four, 20 in all, and the scan ports of each level sit on its north edge
+(the top-facing edge of a partition).
+
+================== ============== =========================================
+Chains             Level          Flops per chain (placement1)
+================== ============== =========================================
+4k to 4k+3         ``u_port``\ k  1,595, 1,595, 1,595 and 1,592
+16 to 19           ``lbc_top``    550, 550, 550 and 547
+================== ============== =========================================
+
+The lengths are those of placement run placement1 in Runs. The kit's SDFH has
+only an inverting output, and each chain runs from QN to the next flop's SI,
+so every flop inverts the shifted data. A chain of odd length returns the
+pattern inverted, and the test program must allow for it.
+
+The reset synchronizer flops are kept out of the chains. Their first flop
+samples ``rst_n`` or ``rst_axi_n``, which is asynchronous to its clock, so a
+scan flop there would capture a value that no test pattern can predict. Their
+outputs are bypassed in test mode anyway. Synthesis lists the synchronizers,
+and the flow stops unless it keeps exactly two flops for each of them.
+
+``test_mode`` opens every clock gate, through the gates' test enable, and
+bypasses the reset synchronizers, so the tester drives both resets directly on
+scan_clk. In mode shift the tester's clock reaches ``clk_core`` through the
+clock controller, and with every divider gate open it reaches every register
+of both levels.
+
+Floorplan
+---------
+
+The die is 200.016 um wide and 235.17 um tall, with a core margin of 1.08 um.
+Its rows are 0.27 um high. The four port partitions are strips of 192.024 by
+38.07 um at x = 3.996 um, so that the top keeps a margin of 3.996 um on each
+side for its port buffers. The 256-bit delay line of each partition runs west
+to east. From south to north the die holds these bands:
+
+============== ========== =========== ====== ========================================
+Band           y (um)     Height (um) Rows   Content
+============== ========== =========== ====== ========================================
+Margin         0          1.08        4      Core margin
+Port 3         1.08       38.07       141    ``u_port3``, orientation R0
+Channel        39.15      8.10        30     Repeaters of port 3's M7 crossings
+Port 2         47.25      38.07       141    ``u_port2``, orientation R0
+Core band      85.32      55.89       207    Twelve SRAM macros and the engine
+Port 1         141.21     38.07       141    ``u_port1``, orientation MX
+Channel        179.28     8.10        30     Repeaters of port 0's M7 crossings
+Port 0         187.38     38.07       141    ``u_port0``, orientation MX
+North band     225.45     9.72        36     North pins and their first registers,
+                                             with the core margin
+============== ========== =========== ====== ========================================
+
+Ports 0 and 1 are mirrored about the x axis (MX), so that every partition's
+top-facing edge, with its ``req_``, ``rsp_``, ``cfg_``, ``rt_``, ``ctl_``, scan
+and clock pins, faces the core band. Ports 0 and 3 reach the core band on M7
+over their neighbor, with repeaters in the channel. A soft blockage over each
+channel keeps global placement out, because logic placed there pulls the
+engine's wires over the partitions, where only M7 is free. Repair buffers may
+still be placed in it. Each channel is 8.1 um wide, inside the requirements'
+limit of 12 um.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Edge
+     - Pins
+     - Layer
+   * - ``lbc_port``
+     - West
+     - ``rx_`` (266)
+     - M4
+   * - ``lbc_port``
+     - East
+     - ``tx_`` (297)
+     - M4
+   * - ``lbc_port``
+     - North, the top-facing edge
+     - ``clk_core``, ``req_``, ``rsp_``, ``cfg_``, ``rt_``, ``ctl_``,
+       ``scan_``, ``test_mode`` (292)
+     - M5
+   * - ``lbc_top``
+     - West
+     - ``rx0_`` to ``rx3_`` (4 x 266)
+     - M4
+   * - ``lbc_top``
+     - East
+     - ``tx0_`` to ``tx3_`` (4 x 297), ``evt_`` (130)
+     - M4
+   * - ``lbc_top``
+     - North
+     - ``clk_core``, ``div_sync``, ``rst_n``, ``rst_axi_n``, ``axi_`` (114),
+       ``rt_time`` (64), ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out`` (224 in all)
+     - M5
+
+Nothing is placed on the south edge of either level. In a partition, bit i of
+the word enters and leaves at the same height, so every bit of the delay line
+runs straight west to east. The controls and the verdict take the slots
+nearest the top-facing edge. The west edge is padded to the east edge's 297
+slots. Each top pin on the west and east edges is placed at the height of the
+partition pin that it feeds, so the port buffers sit in the side margins and
+the wires run straight. The ``evt_`` pins lie on the east edge within the core
+band, beside the FIFO macros. The clock pin of each level is at the middle of
+its north edge.
+
+SRAM macros
+~~~~~~~~~~~
+
+The twelve macros stand in one row along the middle of the core band, all in
+orientation R0. From west to east the row holds ``u_symbol0`` to
+``u_symbol3``, ``u_flow0`` and ``u_flow1``, ``u_symbol4`` to ``u_symbol7``, and
+the FIFO pair ``u_fifo_high`` and ``u_fifo_low`` at the east end beside the
+``evt_`` pins. Every macro has its pins on its west edge, and each takes a
+pitch of 13.36 um (its width of 8.36 um and a channel of 5.0 um on its pin
+side). The row starts at x = 19.872 um. The 128x64 macros are 33.6 um tall and
+sit at y = 96.39 um. The 64x64 macros are 28.0 um tall and are centered on the
+same row at y = 99.36 um. Every macro has a hard halo of 1.0 um on each side.
+A soft blockage over its pin channel keeps global placement out and leaves
+room for hold buffers at the pins.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - ``lbc_port``
+     - ``lbc_top``
+   * - M1, M2
+     - Rails along the rows, 0.018 um wide
+     - Rails along the rows in the top's own area
+   * - M5
+     - Straps 0.12 um wide at a pitch of 5.4 um
+     - Straps in the top's own area, joined down to the SRAMs' M4 rails
+   * - M6
+     - Straps 0.288 um wide at a pitch of 5.4 um, which are the supply pins
+     - Straps in the top's own area
+   * - M7
+     - None
+     - Straps 0.544 um wide at a pitch of 10.8 um over the whole die, joined
+       to the partitions' M6 straps
+   * - M8, M9
+     - None
+     - Mesh of straps 1.6 um wide at a pitch of 25 um, supply pins on M9
+
+The supplies are fed at bump sites on M9 at a pitch of 50 um. The static IR
+drop of 3% per rail is shared as 1.0% inside a partition and 2.0% in the top
+grid, with 3 mW taken for each SRAM macro.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+============ ============ ============ ============================
+Level        Signals      Clocks       Power only
+============ ============ ============ ============================
+``lbc_port`` M2 to M6     M4 to M6     None
+``lbc_top``  M2 to M7     M4 to M7     M8 and M9
+============ ============ ============ ============================
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The clock enters at the middle of the north edge and runs down to the center
+of the core band. From there an H-tree spreads it to the core band and to each
+partition's clock pin at the middle of its top-facing edge. The gates of the
+top's two dividers are fixed at the center of the core band, just above the
+macro row, so that clk_t2 and clk_t4 start at the same point as the branches
+to the partitions. Inside a partition the gate of the clk_p2 divider is fixed
+beside the clock pin, so that the clk_p2 and clk_core trees share only the
+pin's short stub.
+
+Sizes and margins
+-----------------
+
+The plan estimated 25,000 cells for each partition and 15,000 for the top,
+about 115,000 in all. The first synthesis gave 20,842 cells for a partition
+with ``LOOKUP_ENTRIES`` at 64, the largest value that the requirements accept,
+so sizing cannot bring the partition nearer the estimate. It gave 9,948 cells
+for the top, of which 16 are the SRAM macros and the partition instances. The
+planned sizes are corrected to the placed figures below, about 98,200 cells
+for the block.
+
+============================= ========= =============== =====================
+Level                         Estimate  First synthesis Placed (placement1)
+============================= ========= =============== =====================
+``lbc_port``, each            25,000    20,842          21,398
+``lbc_top``, own cells        15,000    9,932           12,608
+Block                         115,000   about 93,300    about 98,200
+============================= ========= =============== =====================
+
+Placed figures come from placement run placement1 in Runs. Clock tree
+synthesis and hold repair will add to them.
+
+Partition strip
+~~~~~~~~~~~~~~~
+
+The partition's cells take 3,560.6 um2 once the scan flops are swapped in
+(3,095.8 um2 at synthesis). At 52% they need 6,847 um2 of core. The strip is
+the die's width less the two margins, 192.024 um, which leaves a core of
+189.864 um between the core margins, so the core needs about 36.1 um of height.
+The nearest row count, 133 rows of 0.27 um (35.91 um), gives a core of
+6,818 um2 and 52.2% at the floorplan. With the core margin of 1.08 um on each
+side the strip is 38.07 um, or 141 rows. After placement the cells take
+3,611.0 um2 of the same core, or 53.0% (placement1).
+
+Core band and die
+~~~~~~~~~~~~~~~~~
+
+Twelve macros at a pitch of 13.36 um take 160.32 um of the width. The die
+width of 200.016 um (3,704 sites of 0.054 um) leaves about 20 um at each end
+of the macro row, and the partitions take that width less the two side
+margins. The core band is the macro height of 33.6 um, a halo of 1.0 um above and below and
+about 10 um of rows on each side (37 rows), in all 55.89 um or 207 rows. The
+rows above and below the macro row hold about 4,000 um2. The top's own cells
+take 1,733 um2 after placement (placement1), so even if all of them sat there,
+about 57% would stay free for the partition buses and their repeaters. The
+north band has 32 rows (8.64 um) for the north pins and their first
+registers. The die's height is the sum of the bands, 235.17 um.
+
+Pins per edge
+~~~~~~~~~~~~~
+
+Edge pins lie on M4 tracks at a pitch of 0.048 um, and north pins on M5
+tracks at the same pitch.
+
+================================= ====== ============ ============ ==========
+Edge                              Pins   Length (um)  Tracks       Use
+================================= ====== ============ ============ ==========
+``lbc_port`` west or east         297    34.91        727          41%
+``lbc_port`` top-facing           292    192.02       4,000        7%
+``lbc_top`` west or east, a port  297    34.91        727          41%
+``lbc_top`` east, ``evt_``        130    53.89        1,122        12%
+``lbc_top`` north                 224    200.02       4,167        5%
+================================= ====== ============ ============ ==========
+
+The partition's west and east pins take 297 slots each, spread between points
+0.5 um inside the core margins, a slot every 0.1175 um or about 2.4 tracks. The
+top's west and east pins of a port lie level with the partition's pins.
+
+F1 timing budget
+~~~~~~~~~~~~~~~~
+
+The flow read-modify-write must close in one clk_core cycle, from the macro's
+read clock at F0 to the F1 result register. The figures below rest on the
+SRAM's typical-only view and are estimates.
+
+=========================================================== ==========
+Item                                                        ps
+=========================================================== ==========
+clk_core period                                             888.9
+Setup uncertainty, 3%                                       -26.7
+Setup of the result register at SS (scan flop, about)       -30.0
+Macro clock-to-output, 218 ps with the 10% derate           -239.8
+Left for logic and wire before OCV                          592.4
+5% late derate on that logic and wire                       -28.2
+5% on the unshared clock paths, about 150 ps at each end    -15.0
+Left for compare, update, forward mux and wire              about 550
+=========================================================== ==========
+
+Port budgets
+~~~~~~~~~~~~
+
+The time left inside is the period less the setup uncertainty and the external
+budget. It must cover the wire, buffers and logic between the pin and the
+register at the other end, with that register's setup or clock-to-output.
+
+============================== ========= =========== ============ ============
+Interface                      Clock     Period (ps) Budget (ps)  Left (ps)
+============================== ========= =========== ============ ============
+West, ``rx`` inputs            clk_p2    1777.8      620          1,104.5
+West and east, outputs         clk_p2    1777.8      710          1,014.5
+East, ``evt_``                 clk_t4    3555.6      1,600        1,848.9
+North, ``rt_time``             clk_t4    3555.6      1,950        1,498.9
+North, ``axi_``                clk_t2    1777.8      890          834.5
+North, ``div_sync``            clk_core  888.9       400          462.2
+Partition, top-facing pins     clk_core  888.9       444          418.2
+============================== ========= =========== ============ ============
+
+The top-facing pins of a partition are registered on clk_core at both ends,
+and each side gets half the clk_core period. The tightest budgets are those of
+``div_sync`` and the partition boundary, so the registers that capture them
+must be placed next to their pins.

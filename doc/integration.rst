@@ -1,0 +1,202 @@
+Gilgit-LBC integration notes
+============================
+
+Gilgit-LBC is one hard block, 200.016 um wide and 235.17 um tall, with its
+ingress ports on the west edge, its egress ports and event records on the east
+edge, and its clock, resets, AXI4-Lite, radio time and scan ports on the north
+edge. No pin is on the south edge. The block routes signals up to M7 and takes
+its supplies on an M8 and M9 mesh at a pitch of 25 um, with supply pins on M9
+for bump sites at a pitch of 50 um. Every port and register is listed in
+Gilgit-LBC interface, and the function, clocks and resets are specified in
+Gilgit-LBC specification.
+
+Clock and phase pulse
+---------------------
+
+Connect ``clk_core`` (1.125 GHz) from the clock controller. The pin is at the
+middle of the north edge. In mode shift the clock controller passes the
+tester's scan_clk (100 MHz) on the same pin.
+
+``div_sync`` must be a pulse of exactly one clk_core cycle, launched from a
+register in the clock controller with an external delay of at most 400 ps.
+Send it at least once after every release of ``rst_n``, because the block
+stays closed until its dividers have loaded their phase. You may repeat it,
+but only at a multiple of 4 clk_core cycles, since every later pulse is
+compared with the running phase and a mismatch sets STATUS[2]. With a period
+of at most 128 cycles the phase is loaded during the table clear, and the
+pulse adds no time after a reset.
+
+Counted from the clk_core edge at which the block's north-edge register
+captures ``div_sync``, the block's clk_p2 and clk_t2 rise at even counts and
+clk_t4 at multiples of 4. The MAC shell, the AXI master, the timing unit and
+the event sink must run their 562.5 MHz and 281.25 MHz clocks in this phase,
+so their dividers must take the same pulse.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Resets
+     - Ready again
+   * - ``rst_n``
+     - 4 clk_core cycles
+     - Everything except the AXI slave, including the software registers, the
+       tables and the event FIFO
+     - About 138 clk_core cycles after the release, once the table clear has
+       ended and a ``div_sync`` pulse has loaded the dividers
+   * - ``rst_axi_n``
+     - 4 clk_core cycles
+     - The AXI slave alone
+     - At the third clk_t2 edge after the release
+
+Both resets are active low, and you may assert and release them at any time
+and in any order, because each is synchronized inside the block. clk_core
+must run while a reset is low, since every reset is synchronous. At power-up,
+hold both resets low until clk_core has run for at least 4 cycles. Assert
+``rst_axi_n`` together with the reset of the AXI master. A write that
+``rst_axi_n`` cuts off may or may not have taken effect, so read the register
+back. After you change the numerology in CONTROL, assert ``rst_n`` so that the
+table clear empties the symbol state.
+
+MAC shell, west and east edges
+------------------------------
+
+Each port k has its ingress group ``rxk_`` on the west edge and its egress
+group ``txk_`` on the east edge, port 0 northmost, both on that port's clk_p2.
+A word is taken at a clk_p2 edge where ``rxk_valid`` and ``rxk_ready`` are
+both high, and the MAC shell holds the word while ``rxk_ready`` is low.
+``rxk_ready`` is low only while the port's logic is in reset, before the
+divider phase is loaded and during the table clear, so the block never
+back-pressures the MAC shell in traffic. A frame starts with ``rxk_sop`` and
+ends with ``rxk_eop``, and ``rxk_valid`` may be low between its words.
+
+The egress side has no ready signal. Every word leaves exactly 11 clk_p2
+cycles after it was taken, and the sink must take every word on which
+``txk_valid`` is high. ``txk_verdict`` is valid on the end-of-packet word and
+zero on every other word. When ``rst_n`` takes effect, the words inside the
+block are discarded, including a word taken at the edge at which ``rxk_ready``
+falls.
+
+The ``rx`` inputs have a budget of 620 ps and the ``rxk_ready`` and ``tx``
+outputs one of 710 ps, counted from the mean clock arrival at the port's
+registers.
+
+AXI4-Lite master, north edge
+----------------------------
+
+The AXI4-Lite port runs on clk_t2 (562.5 MHz) in the phase above, with a
+16-bit byte address, 32-bit data and a budget of 890 ps each way. The slave
+takes one transaction at a time and a write before a read. It accepts a
+write only when AWVALID and WVALID are both high, so your master must not wait
+for AWREADY before it asserts WVALID, as the AXI protocol requires anyway.
+The ready signals stay low while the block is in reset, clearing its tables or
+waiting for the phase load. A write with any strobe low, an address that is
+not mapped and a transaction cut off by ``rst_n`` are answered SLVERR, with
+zero read data. Your master may hold BREADY and RREADY low as long as it needs.
+
+Radio time, north edge
+----------------------
+
+The timing unit drives ``rt_time[63:0]`` on clk_t4 (281.25 MHz), with a budget
+of 1,950 ps, since it sits across the die. The block captures it at every
+clk_t4 edge, so it must come from a register on clk_t4 in the phase above.
+
+============ ===================================================================
+Bits         Content
+============ ===================================================================
+[63:32]      Count of frame-number periods
+[31:12]      Running symbol number within the period, always below
+             P = 35840 x 2^mu
+[11:0]       Fraction of a symbol in 1/4096
+============ ===================================================================
+
+The numerology mu of the source must match CONTROL[2:0].
+
+Event sink, east edge
+---------------------
+
+Event records leave on ``evt_data[127:0]`` with ``evt_valid``, and the sink
+answers with ``evt_ready``, all on clk_t4 with a budget of 1,600 ps each way.
+The pins lie beside the core band. One record leaves at each clk_t4 edge where
+``evt_valid`` and ``evt_ready`` are both high, and the record and
+``evt_valid`` hold while ``evt_ready`` is low. The FIFO holds 64 records. When
+it is full, new records are dropped and counted in EVT_DROPS and in the
+``dropped`` field of the next record written. ``evt_valid`` is low while the
+clk_t4 logic is in reset.
+
+Modes and constraints
+---------------------
+
+The block is constrained in two modes only.
+
+====== ============= =========== ================================ ================================
+Mode   ``test_mode`` ``scan_en`` ``lbc_top``                      ``lbc_port``
+====== ============= =========== ================================ ================================
+func   0             0           constraints/lbc_top.func.sdc     constraints/lbc_port.func.sdc
+shift  1             1           constraints/lbc_top.shift.sdc    constraints/lbc_port.shift.sdc
+====== ============= =========== ================================ ================================
+
+Each file reads constraints/lbc_common.sdc (derates, port drive and load) and
+the SDC helper of the sign-off installation (/opt/signoff/sdc.tcl). Its
+``at_mean_arrival`` refers every port budget to the mean clock arrival at the
+port's registers once the clock tree exists, and to the ideal clock before.
+
+Scan
+----
+
+============== ===== ====== =======================================================
+Port           Dir   Width  Use
+============== ===== ====== =======================================================
+``scan_en``    in    1      Shift enable, low in mode func
+``test_mode``  in    1      Static, opens every clock gate and bypasses both reset
+                            synchronizers
+``scan_in``    in    20     Chain inputs
+``scan_out``   out   20     Chain outputs
+============== ===== ====== =======================================================
+
+All scan ports are on the north edge. Chains 4k to 4k+3 run through port
+partition k, and chains 16 to 19 through the top. In placement run placement1
+(Runs) each partition's chains hold 1,595, 1,595, 1,595 and 1,592 flops and
+the top's chains 550, 550, 550 and 547. Every scan flop inverts the shifted
+data, so a chain of odd length returns the pattern inverted. The four flops of
+the reset synchronizers are not in any chain. In mode shift you drive
+``rst_n`` and ``rst_axi_n`` from the tester on scan_clk, since the
+synchronizers are bypassed.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Level
+     - Made by
+     - Notes
+   * - Netlist (build/LEVEL/1_synth.v)
+     - ``lbc_port``, ``lbc_top``
+     - ``make synth-lbc_port``, ``make synth-lbc_top``
+     - Synthesized netlist. The scan flops, chains and repair buffers are
+       added in the flow and exist only in the placed database for now.
+   * - LEF (build/lbc_port/lbc_port.lef)
+     - ``lbc_port``
+     - ``make views-lbc_port``
+     - Abstract of the placed partition, with its occupied layers blocked
+   * - Liberty (build/lbc_port/lbc_port_SS.lib, \_TT.lib, \_FF.lib)
+     - ``lbc_port``
+     - ``make views-lbc_port``
+     - Timing model of the placed partition at each corner. Registers behind
+       the divider are modelled on clk_core, and the level above defines
+       clk_p2 on the partition's clock pin.
+   * - SDC
+     - ``lbc_port``, ``lbc_top``
+     - (in the repository)
+     - One file per level and mode, as listed above
+
+The LEF and Liberty views of ``lbc_top``, GDS and SPEF are not built yet. GDS
+and SPEF come with routing, which the flow does not run yet, and the views of
+the partition will then be rebuilt from its routed database.
