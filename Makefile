@@ -27,7 +27,7 @@ ci-function:
 	$(SIGNOFF) run signoff/lbc_port.toml --only lock,design,bench --out $(BUILD)/signoff/ci-lbc_port
 
 # partition flow through placement, with its own gates
-ci-flow: place-lbc_port check-floorplan-lbc_port check-floorplan-selftest
+ci-flow: place-lbc_port check-floorplan-lbc_port check-floorplan-selftest flow-gates-selftest
 
 # constraints and taps of every level before routing
 ci-early: place-lbc_port views-lbc_port synth-lbc_top

@@ -65,13 +65,14 @@ read in place from `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs (`.ci/run`): the divider proofs, the sign-off command on the testbench and mutants, the partition's flow through placement with its gates, the floorplan checks, and `signoff run --early` on both levels |
+| `make test` | What CI runs (`.ci/run`): the divider proofs, the sign-off command on the testbench and mutants, the partition's flow through placement with its gates and their bad-input tests, the floorplan checks, and `signoff run --early` on both levels |
 | `make bench` | The testbench on the RTL, every run |
 | `make vectors` | Regenerates tb/vectors from the reference model |
 | `make model` | The Murphi models (about four minutes, outside CI) |
 | `make formal` | The divider proofs |
 | `make place-lbc_port`, `make place-lbc_top` | Synthesis, floorplan and placement of a level |
 | `make check-floorplan-lbc_top` | Holds a placed level to the floorplan and scan targets |
+| `make flow-gates-selftest` | Shows each flow gate stopping on a bad input (a constraint that matches nothing, an unconstrained endpoint, an illegal macro, a broken supply grid) |
 
 `build/` is where every stage writes its database and reports. A stage is
 redone when the content of its inputs changes.
