@@ -63,7 +63,7 @@
   "data": [
    "tb/vectors"
   ],
-  "seconds": 5,
+  "seconds": 10,
   "plusargs": [
    "+test=workload",
    "+test=mixed",

@@ -59,7 +59,7 @@
   "data": [
    "tb/vectors"
   ],
-  "seconds": 5,
+  "seconds": 10,
   "instance": "dut.u_port0",
   "plusargs": [
    "+test=workload",

@@ -2,6 +2,7 @@
 # Gilgit-LBC testbench vectors
 
 import argparse
+import dataclasses
 import os
 import random
 import sys
@@ -34,6 +35,7 @@ OP_DIV_SYNC = 0x0D
 OP_RESET = 0x0E
 OP_LABEL = 0x0F
 OP_START = 0x10
+OP_REPEAT = 0x11
 
 POLICY_EXACT = 0
 POLICY_CUT_OFF = 1
@@ -185,6 +187,71 @@ class Program:
         played = self.pending
         self.pending = []
         return played
+
+    def play_repeated(self, unit, times):
+        """Play the frames of unit, then times more copies of them back to back, from compact lines.
+
+        The model runs copy after copy until its state repeats with the same verdicts, which then
+        holds for every later copy, and the counters take the remaining copies by multiplication.
+        """
+        if self.pending:
+            raise SystemExit(f"{self.name}: frames queued before a repeated stretch")
+        block = self.block
+        arrival = block.rt_time & MASK32
+        counted = ("frames", "requests", "parse_errors", "no_flow")
+
+        def state():
+            ports = [(p.early, p.late, tuple(p.lookup), tuple(p.restart)) for p in block.ports]
+            return (tuple(block.flow), tuple(tuple(slots) for slots in block.symbol), tuple(ports),
+                    block.fifo_level, block.fifo_pending_drops, block.evt_drops, len(block.events))
+
+        def counters():
+            return [[getattr(p, name) for name in counted] for p in block.ports]
+
+        reference = None
+        previous = state()
+        copies_run = 0
+        while True:
+            frames = unit if copies_run == 0 else [dataclasses.replace(frame) for frame in unit]
+            before = counters()
+            requests = block.segment(frames, arrival)
+            copies_run += 1
+            if len(block.events) != self.emitted_events:
+                raise SystemExit(f"{self.name}: a repeated stretch must write no event record")
+            owners = {}
+            for request in requests:
+                if owners.setdefault(request["flow"], request["port"]) != request["port"]:
+                    raise SystemExit(f"{self.name}: flow {request['flow']} is shared within a repeated stretch")
+            verdicts = [frame.verdict for frame in frames]
+            if reference is None:
+                reference = verdicts
+            elif verdicts != reference:
+                raise SystemExit(f"{self.name}: copy {copies_run} of a repeated stretch changes its verdicts")
+            current = state()
+            if copies_run > 1 and current == previous:
+                break
+            if copies_run > times:
+                raise SystemExit(f"{self.name}: the repeated stretch reaches no steady state")
+            previous = current
+
+        # each copy after the steady state adds what the last one added
+        step = [[after - start for after, start in zip(row_after, row_before)]
+                for row_after, row_before in zip(counters(), before)]
+        remaining = times + 1 - copies_run
+        for port, row in zip(block.ports, step):
+            for name, delta in zip(counted, row):
+                setattr(port, name, getattr(port, name) + delta * remaining)
+
+        sizes = [sum(1 for frame in unit if frame.port == port) for port in range(4)]
+        if max(sizes) > 0xFF or times >= 1 << 24:
+            raise SystemExit(f"{self.name}: repeated stretch too large for its line")
+        for frame in unit:
+            self.emit(OP_FRAME, encode_frame(frame))
+        self.emit(OP_REPEAT, field(times, 55, 32) | sum(field(size, 8 * port + 7, 8 * port)
+                                                        for port, size in enumerate(sizes)))
+        self.emit(OP_PLAY)
+        self.frames_total += len(unit) * (times + 1)
+        print(f"{self.name}: {times + 1} copies of {sizes} frames, steady after {copies_run - 1}")
 
     def check_drain(self, requests):
         """Records must never fill the FIFO while evt_ready is high, or drops would depend on timing."""
@@ -738,9 +805,10 @@ def run_mixed():
     program.play()
     program.idle(8)
 
-    program.label("mixed: numerology 1, 2, 3 and 7")
+    # Values above 4 act as 4, so 1914.3 symbols up to 573,439 parse under 5, 6 and 7 too.
+    program.label("mixed: numerology 1, 2, 3, 5, 6 and 7")
     for numerology, slot_ok, slot_bad, base in ((1, 1, 2, 40000), (2, 3, 4, 100000), (3, 7, 8, 250000),
-                                                (7, 15, 16, 300000)):
+                                                (5, 15, 16, 450000), (6, 15, 16, 520000), (7, 15, 16, 300000)):
         program.write(ADDR_CONTROL, (CONTROL_RESET & ~7) | numerology)
         program.read(ADDR_CONTROL)
         mu = min(numerology, 4)
@@ -1350,6 +1418,94 @@ def run_broken():
     return [program]
 
 
+# Layouts of all 64 lookup entries of every port: flow index mask, tracked entries, key kind offset
+# and key ID mask. Between them every entry holds both values of each flow index, track, kind and
+# ID bit. The second and third layouts are written to the entries of even index parity first and
+# then to the odd ones, with messages in between, so that an entry is rewritten while the entries
+# whose index differs from its own in one bit are not.
+LOOKUP_LAYOUTS = [
+    ("as written", 0x00, lambda index: index % 4 != 1, 0, 0x0000, False, True),
+    ("flow, track and key inverted", 0xFF, lambda index: index % 4 == 1, 1, 0xFFFF, True, True),
+    ("all tracked", 0x00, lambda index: True, 2, 0x0000, True, False),
+]
+
+
+def lookup_entries(program):
+    """Write, read back and hit every lookup entry in each layout.
+
+    The first message after a rewrite of a tracked entry whose flow has a known sequence must only
+    set the expected sequence, which shows the entry's restart flag. Every entry of every port must
+    show it at least once.
+    """
+    program.rt(rt_of(900, 0x40), settle=0)
+    restarted = {port: set() for port in range(4)}
+    current = {}
+    number = 0
+
+    # Shift each port's messages by a cycle in a pattern that alternates the parity of the
+    # distance between hits of one entry in consecutive rounds, so that a restart flag that
+    # toggles instead of holding shows.
+    def hit_all(rewritten):
+        nonlocal number
+        frames = {}
+        for port in range(4):
+            for index in range(64):
+                kind, ident, flow, track = current[(port, index)]
+                if kind == 0:
+                    frame = ecpri(port, ident, number, 900)
+                elif kind == 1:
+                    frame = ecpri(port, ident, number, 900, msg_type=2)
+                else:
+                    frame = roe(port, ident >> 8, ident & 0xFF, number, 899)
+                if index == 0:
+                    frame.gap = (number * (number + 1) // 2 + port) % 2
+                frames[(port, index)] = program.frame(frame)
+        known = [word >> 63 for word in program.block.flow]
+        program.play()
+        program.idle(8)
+        for (port, index), frame in frames.items():
+            kind, ident, flow, track = current[(port, index)]
+            fields = unpack_verdict(frame.verdict)
+            if (fields["kind"], fields["flow"]) != (4, flow):
+                raise SystemExit(f"registers: entry {index} of port {port} gives {fields}, not flow {flow}")
+            if index in rewritten and track and known[flow]:
+                if fields["seq"] != SEQ_NOT_CHECKED:
+                    raise SystemExit(f"registers: rewritten entry {index} of port {port} did not restart")
+                restarted[port].add(index)
+        number += 1
+
+    for name, flow_mask, tracked, kind_offset, ident_mask, split, read_back in LOOKUP_LAYOUTS:
+        program.label(f"registers: every lookup entry, {name}")
+        if split:
+            groups = [[index for index in range(64) if bin(index).count("1") % 2 == parity] for parity in (0, 1)]
+        else:
+            groups = [list(range(64))]
+        for group in groups:
+            for port in range(4):
+                for index in group:
+                    kind = (index + kind_offset) % 3
+                    ident = (0x4000 | (port << 8) | index) ^ ident_mask
+                    flow = (port * 64 + index) ^ flow_mask
+                    current[(port, index)] = (kind, ident, flow, tracked(index))
+                    program.write(lookup_address(port, index),
+                                  lookup_value(1, tracked(index), flow, flow_key(kind, ident)))
+            if split:
+                hit_all(set(group))
+        if read_back:
+            for port in range(4):
+                for index in range(63, -1, -1):
+                    program.read(lookup_address(port, index))
+        if not split:
+            hit_all(set())
+            hit_all(set())
+    hit_all(set())
+    for port in range(4):
+        if len(restarted[port]) != 64:
+            missing = sorted(set(range(64)) - restarted[port])
+            raise SystemExit(f"registers: restart of port {port} entries {missing} never shown")
+    print("registers: every entry of every port restarted a flow with a known sequence, one parity at a time")
+
+
 def run_registers():
     program = Program("registers")
     program.start()
@@ -1423,31 +1579,7 @@ def run_registers():
     program.read(ADDR_RT_LOW)
     program.read(ADDR_RT_HIGH)
 
-    program.label("registers: every lookup entry of every port")
-    for port in range(4):
-        for index in range(64):
-            kind = index % 3
-            program.write(lookup_address(port, index),
-                          lookup_value(1, index % 4 != 1, port * 64 + index,
-                                       flow_key(kind, 0x4000 | (port << 8) | index)))
-    for port in range(4):
-        for index in range(63, -1, -1):
-            program.read(lookup_address(port, index))
-    program.rt(rt_of(900, 0x40))
-    for round_index in range(2):
-        for port in range(4):
-            for index in range(64):
-                ident = 0x4000 | (port << 8) | index
-                number = 0 if round_index == 0 else 1
-                if index % 3 == 0:
-                    frame = ecpri(port, ident, number, 900 - index % 3)
-                elif index % 3 == 1:
-                    frame = ecpri(port, ident, number, 900, msg_type=2)
-                else:
-                    frame = roe(port, 0x40 | port, index, number, 899)
-                program.frame(frame)
-        program.play()
-        program.idle(8)
+    lookup_entries(program)
 
     program.label("registers: lookup and window rewrites in traffic")
     program.windows(EARLY_RESET, LATE_RESET)
@@ -1519,8 +1651,48 @@ def run_registers():
     program.read(lookup_address(3, 2))
     program.read(port_address(1, OFFSET_LATE))
     program.read_counters()
+
+    counter_stretch(program)
     program.end()
     return [program]
+
+
+def counter_stretch(program):
+    """Back-to-back traffic until REQUESTS and FRAMES of every port pass 32,768.
+
+    Each port hits four untracked entries of its own, with one-word frames and lookup misses mixed
+    in, all on time, so that every copy of the repeated frames gets the same verdicts.
+    """
+    program.label("registers: REQUESTS and FRAMES past bit 15")
+    program.windows(EARLY_RESET, LATE_RESET)
+    symbol = 2000
+    program.rt(rt_of(symbol, 0x80))
+    unit = []
+    for port in range(4):
+        keys = [flow_key(0, 0x5A00 | port), flow_key(1, 0x5B00 | port), flow_key(2, 0xC500 | port),
+                flow_key(0, 0x5C00 | port)]
+        for index, key in enumerate(keys):
+            program.write(lookup_address(port, 60 + index), lookup_value(1, 0, 0xC0 + 4 * port + index, key))
+        for count in range(16):
+            n = symbol - count % 3
+            unit.append((
+                ecpri(port, 0x5A00 | port, 0x11, n),
+                ecpri(port, 0x5B00 | port, 0x22, n, msg_type=2),
+                roe(port, 0xC5, port, 0x33, n),
+                ecpri(port, 0x5C00 | port, 0x44, n, vlan=True),
+            )[count % 4])
+            if count in (7, 15):
+                unit.append(ecpri(port, 0x5A00 | port, 0, symbol, words=1))
+        unit.append(ecpri(port, 0x5F5F, 0x55, symbol, empty=7))
+    lowest = min(state.requests for state in program.block.ports)
+    per_copy = 16
+    times = (32768 + 64 - lowest + per_copy - 1) // per_copy - 1
+    program.play_repeated(unit, times)
+    program.idle(16)
+    for port, state in enumerate(program.block.ports):
+        if not (state.requests & 0x8000 and state.frames & 0x8000 and state.requests < 0x10000):
+            raise SystemExit(f"registers: port {port} ends with {state.requests} requests, {state.frames} frames")
+    program.read_counters()
 
 
 def all_runs():

@@ -22,6 +22,7 @@ module lbc_tb;
   localparam logic [7:0] OP_RESET     = 8'h0E;
   localparam logic [7:0] OP_LABEL     = 8'h0F;
   localparam logic [7:0] OP_START     = 8'h10;
+  localparam logic [7:0] OP_REPEAT    = 8'h11;
 
   // response policies
   localparam logic [1:0] POLICY_EXACT     = 2'd0;
@@ -258,6 +259,7 @@ module lbc_tb;
   int unsigned axi_release_cycle;
   int unsigned reset_cycles [$];
   bit          ready_up [4];
+  bit          port_started [4];
   bit          fall_pending [4];
   int unsigned epoch;
   bit          epoch_pending;
@@ -295,6 +297,7 @@ module lbc_tb;
   logic [31:0] presented_alt [4];
   logic [31:0] presented_epoch [4];
   logic [3:0]  ready_sample;
+  int unsigned last_progress;
 
   // egress checking
   word_t       expected_words [4][$];
@@ -553,6 +556,7 @@ module lbc_tb;
         segment_first[p] = cycle;
       end
       segment_last[p] = cycle;
+      last_progress = cycle;
       if (traffic_start_ns == 0) traffic_start_ns = $realtime;
       traffic_end_ns = $realtime;
     end
@@ -649,6 +653,9 @@ module lbc_tb;
     end else if (tx_valid[p]) begin
       fail($sformatf("tx%0d: word with no word taken 11 clk_p2 cycles before (sop %0b eop %0b data %h)",
                      p, tx_sop[p], tx_eop[p], tx_data[p][255:192]));
+    end else if (port_started[p] && (tx_sop[p] || tx_eop[p] || tx_err[p] || tx_verdict[p] != 32'd0)) begin
+      fail($sformatf("tx%0d: cycle with valid low carries sop %0b eop %0b err %0b verdict %h",
+                     p, tx_sop[p], tx_eop[p], tx_err[p], tx_verdict[p]));
     end
   endtask
 
@@ -889,6 +896,7 @@ module lbc_tb;
           fail($sformatf("rx%0d_ready high while the block is in reset or clearing its tables", p));
         end else if (rx_ready[p] && cycle > quiet_until) begin
           ready_up[p] = 1'b1;
+          port_started[p] = 1'b1;
         end else if (!rx_ready[p] && cycle > ready_deadline) begin
           fail($sformatf("rx%0d_ready still low %0d cycles after reset", p, READY_RISE));
         end
@@ -989,12 +997,37 @@ module lbc_tb;
     end
   endtask
 
+  // append the last frames queued on each port again, a whole number of times
+  task automatic repeat_frames(input logic [143:0] line);
+    int unsigned times;
+    int          unit;
+    frame_t      unit_frames [$];
+    times = line[55:32];
+    for (int p = 0; p < 4; p++) begin
+      unit = int'(line[8 * p +: 8]);
+      if (unit > pending_frames[p].size()) begin
+        fail($sformatf("program: port %0d repeats %0d frames of %0d queued", p, unit, pending_frames[p].size()));
+      end
+      unit_frames.delete();
+      for (int i = pending_frames[p].size() - unit; i < pending_frames[p].size(); i++) begin
+        unit_frames.push_back(pending_frames[p][i]);
+      end
+      repeat (times) begin
+        foreach (unit_frames[i]) begin
+          pending_frames[p].push_back(unit_frames[i]);
+        end
+      end
+    end
+    $display("program: %0d more copies of %0d/%0d/%0d/%0d frames", times, line[7:0], line[15:8], line[23:16],
+             line[31:24]);
+  endtask
+
   task automatic wait_idle(input int margin);
     int unsigned start;
     start = cycle;
     while (!traffic_done()) begin
       step();
-      if (cycle - start > IDLE_TIMEOUT) begin
+      if (cycle - start > IDLE_TIMEOUT && cycle - last_progress > IDLE_TIMEOUT) begin
         fail("traffic did not drain");
       end
     end
@@ -1233,6 +1266,7 @@ module lbc_tb;
       stop_driving[p] = 1'b0;
       stop_armed[p] = 1'b0;
       ready_up[p] = 1'b0;
+      port_started[p] = 1'b0;
       fall_pending[p] = 1'b0;
       drive_start[p] = 0;
       drive_state[p] = STATE_NEW;
@@ -1259,6 +1293,7 @@ module lbc_tb;
     rx_eop = '0;
     rx_err = '0;
     ready_sample = '0;
+    last_progress = 0;
     checks_on = 1'b0;
     checks_from = NEVER;
     quiet_from = NEVER;
@@ -1369,6 +1404,7 @@ module lbc_tb;
           next_alt_given = 1'b1;
         end
         OP_PLAY: play();
+        OP_REPEAT: repeat_frames(line);
         OP_IDLE: wait_idle(int'(line[15:0]));
         OP_WAIT: repeat (line[31:0]) step();
         OP_AXI_WRITE, OP_AXI_READ: begin
