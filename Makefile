@@ -24,7 +24,7 @@ include $(sort $(wildcard mk/*.mk))
 # testbench, coverage and mutants through the sign-off command
 ci-function:
 	$(SIGNOFF) run signoff/lbc_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-lbc_top
-	$(SIGNOFF) run signoff/lbc_port.toml --only lock,design,bench --out $(BUILD)/signoff/ci-lbc_port
+	$(SIGNOFF) run signoff/lbc_port.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-lbc_port
 
 # partition flow through placement, with its own gates
 ci-flow: place-lbc_port check-floorplan-lbc_port check-floorplan-selftest flow-gates-selftest
