@@ -72,6 +72,7 @@ read in place from `$FLOW_HOME/platforms/asap7`.
 | `make formal` | The divider proofs |
 | `make place-lbc_port`, `make place-lbc_top` | Synthesis, floorplan and placement of a level |
 | `make check-floorplan-lbc_top` | Holds a placed level to the floorplan and scan targets |
+| `make own-checks` | The project's own checks on the placed levels: four-state start-up simulation, scan shift through every chain, SLVT share (`make own-checks-selftest` shows each failing on its bad input) |
 | `make flow-gates-selftest` | Shows each flow gate stopping on a bad input (a constraint that matches nothing, an unconstrained endpoint, an illegal macro, a broken supply grid) |
 
 `build/` is where every stage writes its database and reports. A stage is
