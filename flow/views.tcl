@@ -9,12 +9,20 @@ source $flow_dir/lib/stage.tcl
 source $flow_dir/$block/setup.tcl
 set_thread_count $::env(THREADS)
 
-# Read the placed level without the clock port's driver
+# Views of the placed level go beside it, those of a later stage into a
+# folder named after the stage. Once the tree is built, its latency
+# becomes the clock pin's insertion delay in the model.
+set source [expr {[info exists ::env(SOURCE)] ? $::env(SOURCE) : "3_place"}]
+set views_dir [expr {$source eq "3_place" ? $out : "$out/$source"}]
+file mkdir $views_dir
+
+# Read the level without the clock port's driver
 # Only the corner of this view is loaded, because with several loaded
 # every model gets the slow corner's clock-to-output.
 read_kit $vts [list $corner] $macro_lefs $macro_libs
-read_db $out/3_place.odb
+read_db $out/$source.odb
 set ::lbc_timing_view 1
+set ::clock_tree_built [expr {$source ne "3_place"}]
 read_constraints $sdc
 set_kit_rc
 
@@ -25,12 +33,19 @@ set_kit_rc
 foreach clock [get_clocks -quiet {clk_p2}] {
   delete_generated_clock $clock
 }
-estimate_parasitics -placement
+if {[string match 5_* $source]} {
+  # The timer sees extracted parasitics only once they are read back.
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $views_dir/${block}_[string toupper $corner].spef
+  read_spef $views_dir/${block}_[string toupper $corner].spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the timing model
-write_timing_model -library_name ${block}_[string toupper $corner] -cell_name $block $out/${block}_[string toupper $corner].lib
+write_timing_model -library_name ${block}_[string toupper $corner] -cell_name $block $views_dir/${block}_[string toupper $corner].lib
 
 # Write the abstract with its occupied layers blocked
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $out/$block.lef
+  write_abstract_lef -bloat_occupied_layers $views_dir/$block.lef
 }

@@ -16,11 +16,19 @@ content_key = $(shell { echo '$(2)'; sha256sum $(1); } | sha256sum | cut -c1-16)
 
 key_synth_lbc_port := $(call content_key,$(RTL_FILES) flow/synth.tcl $(FLOW_LIB),lbc_port $(FLOW_VTS) $(FLOW_PERIOD_PS))
 key_synth_lbc_top := $(call content_key,$(RTL_FILES) flow/synth.tcl $(FLOW_LIB),lbc_top lbc_port $(FLOW_VTS) $(FLOW_PERIOD_PS))
-key_floorplan_lbc_port := $(call content_key,flow/floorplan.tcl $(FLOW_LIB) $(wildcard flow/lbc_port/*.tcl) $(wildcard constraints/*.sdc),$(key_synth_lbc_port))
-key_place_lbc_port := $(call content_key,flow/place.tcl,$(key_floorplan_lbc_port))
+block_files = $(addprefix flow/$(1)/,$(2))
+key_floorplan_lbc_port := $(call content_key,flow/floorplan.tcl $(FLOW_LIB) $(call block_files,lbc_port,setup.tcl floorplan.tcl clock.tcl) $(wildcard constraints/*.sdc),$(key_synth_lbc_port))
+key_place_lbc_port := $(call content_key,flow/place.tcl flow/lbc_port/eco.tcl,$(key_floorplan_lbc_port))
 key_views_lbc_port := $(call content_key,flow/views.tcl,$(key_place_lbc_port))
-key_floorplan_lbc_top := $(call content_key,flow/floorplan.tcl $(FLOW_LIB) $(wildcard flow/lbc_top/*.tcl) $(wildcard constraints/*.sdc),$(key_synth_lbc_top) $(key_views_lbc_port))
-key_place_lbc_top := $(call content_key,flow/place.tcl,$(key_floorplan_lbc_top))
+key_floorplan_lbc_top := $(call content_key,flow/floorplan.tcl $(FLOW_LIB) $(call block_files,lbc_top,setup.tcl floorplan.tcl clock.tcl) $(wildcard constraints/*.sdc),$(key_synth_lbc_top) $(key_views_lbc_port))
+key_place_lbc_top := $(call content_key,flow/place.tcl flow/lbc_top/eco.tcl,$(key_floorplan_lbc_top))
+# Keys of the tree and routing stages; $(2) holds the keys of other inputs
+stage_keys = $(eval key_cts_$(1) := $(call content_key,flow/cts.tcl flow/hold.tcl $(wildcard flow/$(1)/cts.tcl) scripts/report_clocks.tcl,$(strip $(key_place_$(1)) $(2)))) \
+  $(eval key_grt_$(1) := $(call content_key,flow/grt.tcl $(wildcard flow/$(1)/route.tcl) scripts/report_clocks.tcl,$(key_cts_$(1)))) \
+  $(eval key_route_$(1) := $(call content_key,flow/route.tcl scripts/report_clocks.tcl,$(key_grt_$(1))))
+$(call stage_keys,lbc_port,)
+key_views_route_lbc_port := $(call content_key,flow/views.tcl,$(key_route_lbc_port))
+$(call stage_keys,lbc_top,$(key_views_route_lbc_port))
 
 # Stage rule: $(1) block, $(2) stage, $(3) output, $(4) stage it follows,
 # $(5) command
@@ -45,15 +53,42 @@ endef
 flow_env = BLOCK=$(1) OUT=$(BUILD)/$(1) THREADS=$(THREADS)
 synth_command = env $(call flow_env,$(1)) VTS="$(FLOW_VTS)" PERIOD_PS=$(FLOW_PERIOD_PS) BLACKBOXES="$(2)" RTL_FILES="$(RTL_FILES)" $(YOSYS) -c flow/synth.tcl
 openroad_command = env $(call flow_env,$(1)) $(2) $(OPENROAD) -no_init -exit flow/$(3).tcl
-views_command = sh -c '$(call openroad_command,$(1),CORNER=ss,views) && $(call openroad_command,$(1),CORNER=tt,views) && $(call openroad_command,$(1),CORNER=ff,views)'
+views_command = sh -c '$(call openroad_command,$(1),CORNER=ss $(2),views) && $(call openroad_command,$(1),CORNER=tt $(2),views) && $(call openroad_command,$(1),CORNER=ff $(2),views)'
+report_command = $(OPENROAD) -no_init -exit scripts/report_clocks.tcl
+stage_reports = env $(call flow_env,$(1)) $(4) STAGE=$(2) PARASITICS=$(3) CORNER=ss $(report_command) \
+  && env $(call flow_env,$(1)) $(4) STAGE=$(2) PARASITICS=$(3) CORNER=ff $(report_command)
+
+# Clock tree, then hold repair at each corner alone, then reports by corner
+# $(2) holds settings for every session, such as the partition's views.
+cts_command = sh -c '$(call openroad_command,$(1),$(2),cts) \
+  && $(call openroad_command,$(1),$(2) CORNER=ff INPUT=4_1_cts OUTPUT=4_2_hold,hold) \
+  && $(call openroad_command,$(1),$(2) CORNER=ss INPUT=4_2_hold OUTPUT=4_cts,hold) \
+  && $(call stage_reports,$(1),4_cts,placement,$(2))'
+grt_command = sh -c '$(call openroad_command,$(1),$(2),grt) && $(call stage_reports,$(1),5_1_grt,global_routing,$(2))'
+route_command = sh -c '$(call openroad_command,$(1),$(2),route) && $(call stage_reports,$(1),5_route,extracted,$(2))'
+
+# The top's tree and routes see the routed partition's views.
+stage_env_lbc_port :=
+stage_env_lbc_top := PARTITION_VIEWS=$(BUILD)/lbc_port/5_route
 
 $(eval $(call flow_stage,lbc_port,synth,1_synth.v,,$(call synth_command,lbc_port,)))
 $(eval $(call flow_stage,lbc_port,floorplan,2_floorplan.odb,$(stamp_synth_lbc_port),$(call openroad_command,lbc_port,,floorplan)))
 $(eval $(call flow_stage,lbc_port,place,3_place.odb,$(stamp_floorplan_lbc_port),$(call openroad_command,lbc_port,,place)))
-$(eval $(call flow_stage,lbc_port,views,lbc_port_FF.lib,$(stamp_place_lbc_port),$(call views_command,lbc_port)))
+$(eval $(call flow_stage,lbc_port,views,lbc_port_FF.lib,$(stamp_place_lbc_port),$(call views_command,lbc_port,)))
 $(eval $(call flow_stage,lbc_top,synth,1_synth.v,,$(call synth_command,lbc_top,lbc_port)))
 $(eval $(call flow_stage,lbc_top,floorplan,2_floorplan.odb,$(stamp_synth_lbc_top) $(stamp_views_lbc_port),$(call openroad_command,lbc_top,,floorplan)))
 $(eval $(call flow_stage,lbc_top,place,3_place.odb,$(stamp_floorplan_lbc_top),$(call openroad_command,lbc_top,,place)))
+
+# Clock tree and routing of both levels
+# The top's tree waits for the routed partition's views.
+define route_stages
+$(eval $(call flow_stage,$(1),cts,4_cts.odb,$(stamp_place_$(1)) $(2),$(call cts_command,$(1),$(stage_env_$(1)))))
+$(eval $(call flow_stage,$(1),grt,5_1_grt.odb,$(stamp_cts_$(1)),$(call grt_command,$(1),$(stage_env_$(1)))))
+$(eval $(call flow_stage,$(1),route,5_route.odb,$(stamp_grt_$(1)),$(call route_command,$(1),$(stage_env_$(1)))))
+endef
+$(eval $(call route_stages,lbc_port,))
+$(eval $(call flow_stage,lbc_port,views_route,5_route/lbc_port_FF.lib,$(stamp_route_lbc_port),$(call views_command,lbc_port,SOURCE=5_route)))
+$(eval $(call route_stages,lbc_top,$(stamp_views_route_lbc_port)))
 
 # Layout pictures of the placed levels
 define flow_image

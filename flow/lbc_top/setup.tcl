@@ -4,7 +4,9 @@
 set vts {LVT RVT SLVT}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *SDF* *ICG* DFFHQx4* *_ASAP7_75t_SL}
 set sdc constraints/lbc_top.func.sdc
-set partition_views [file dirname $out]/lbc_port
+# The partition's views come from its placement unless PARTITION_VIEWS
+# names those of a later stage.
+set partition_views [expr {[info exists ::env(PARTITION_VIEWS)] ? $::env(PARTITION_VIEWS) : "[file dirname $out]/lbc_port"}]
 set macro_lefs [list \
   $kit_dir/lef/fakeregfile_128x64.lef \
   $kit_dir/lef/fakeregfile_64x64.lef \

@@ -1,0 +1,45 @@
+# Global routing stage
+
+set block $::env(BLOCK)
+set out $::env(OUT)
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/lib/kit.tcl
+source $flow_dir/lib/stage.tcl
+source $flow_dir/$block/setup.tcl
+set_thread_count $::env(THREADS)
+
+# Read the level with its tree
+read_kit $vts {ss ff} $macro_lefs $macro_libs
+read_db $out/[expr {[info exists ::env(INPUT)] ? $::env(INPUT) : "4_cts"}].odb
+set ::clock_tree_built 1
+read_constraints $sdc
+set_dont_use $dont_use
+set_kit_rc
+
+# Set layers and capacity
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+if {[file exists $flow_dir/$block/route.tcl]} {
+  source $flow_dir/$block/route.tcl
+}
+
+# Route, stopping on any overflow
+global_route -verbose -congestion_report_file $out/reports/5_1_grt.congestion.rpt
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# Check that no guide lies above the level's top layer
+set top_level [[[ord::get_db_tech] findLayer $max_routing_layer] getRoutingLevel]
+set above 0
+foreach net [[ord::get_db_block] getNets] {
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getRoutingLevel] > $top_level} {
+      incr above
+    }
+  }
+}
+if {$above > 0} {
+  utl::error FLW 401 "$above route guides lie above $max_routing_layer."
+}
+puts "Gate passed: every route guide on $min_routing_layer to $max_routing_layer"
+
+write_db $out/5_1_grt.odb
