@@ -14,6 +14,17 @@ placement1 lbc_port     placed     54f5271   +171.7 0      +1.8      --    --   
 placement1 lbc_top      placed     54f5271   +16.8  0      -8.0      --    --         1,723 own cells, 16 macros
 grt-trial1 lbc_port     global rt  54f5271   --     --     --        --    0          as placement1
 grt-trial1 lbc_top      global rt  54f5271   --     --     --        --    13,065     as placement1
+grt-top2   lbc_top      global rt  f756834   -32.5  -166.3 -6.8      --    0          as placement1
+cts-route1 lbc_port     clock tree f756834   +158.9 0      +9.2      --    --         4,066 (59.6% of core)
+cts-route1 lbc_port     global rt  f756834   +151.9 0      +5.2      --    0          4,066
+cts-route1 lbc_port     routed     f756834   +154.6 0      +3.5      0     0          4,066 and fill
+cts-top1   lbc_top      clock tree f756834   -45.2  -88.3  -132.2    --    --         1,806 own cells, 16 macros
 ========== ============ ========== ========= ====== ====== ========= ===== ========== ===============================
 
-Records: placement1.rst, grt-trial1.rst.
+Runs marked f756834 were made with the scripts of that commit before it was
+written, on the same RTL. The top's global route (grt-top2) has ideal clocks. The top's clock tree (cts-top1)
+had no hold repair, and its hold figure is the port budget error that its
+record describes.
+
+Records: placement1.rst, grt-trial1.rst, grt-top2.rst, cts-route1.rst,
+cts-top1.rst.

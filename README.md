@@ -13,30 +13,33 @@ block is built on ASAP7 for 1.125 GHz at the SS corner (0.63 V, 100 C).
 ![lbc_top placed, run placement1](runs/images/lbc_top_placed.png)
 
 The design is **not signed off**. Both levels are synthesized at full size and
-placed on the designed floorplan at the mission's clock. Clock trees, routing,
-GDS and a whole sign-off run are not done yet.
+placed on the designed floorplan at the mission's clock. The port partition
+has its clock tree and is routed with no violation; the top level routes
+globally with no overflow, and its clock tree is a first trial. GDS and a
+whole sign-off run are not done yet.
 
 ## Targets
 
-Figures come from commit 54f5271 (flow) and d56297d (testbench), in the runs
-named. Slack is worst over the level's clocks, in ps, with ideal clocks at
-placement; figures that rest on the SRAM macros' typical-only view are
-estimates.
+Figures come from the runs named (runs/README.rst gives each run's commit:
+54f5271 for placement1, f756834 for the clock tree and routing runs) and from
+the testbench at f6e0f6b. Slack is worst over the level's clocks, in ps.
+Figures that rest on the SRAM macros' typical-only view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput per port | at least 500 messages per 1,000 clk_p2 cycles | 500 | bench `workload` |
 | Latency west to east | at most 12 clk_p2 cycles, the same for every word | 11, spread 0 | bench `workload` |
-| Setup at SS, lbc_port | no negative slack | +171.7 (placed, ideal clocks) | placement1 |
-| Setup at SS, lbc_top | no negative slack | +16.8 (placed, ideal clocks, estimate) | placement1 |
-| Hold at SS and FF | no negative slack | lbc_port +1.8, lbc_top -8.0 at FF (before hold repair) | placement1 |
-| Clock skew per clock | at most 100 ps | not measured, no clock tree yet | |
-| Insertion delay | 595 ps clk_core, 714 ps divided | not measured, no clock tree yet | |
-| Crossing arrival at 2:1 and 4:1 paths | within 50 ps at SS and FF | not measured, no clock tree yet | |
+| Setup at SS, lbc_port | no negative slack | +154.6 (routed, extracted) | cts-route1 |
+| Hold at SS and FF, lbc_port | no negative slack | +20.2 at SS, +3.5 at FF (routed, extracted) | cts-route1 |
+| Setup at SS, lbc_top | no negative slack | -32.5 at global route, ideal clocks (estimate) | grt-top2 |
+| Hold at SS and FF, lbc_top | no negative slack | not judged: the top's rx and tx hold budgets need a constraints fix first | cts-top1 |
+| Clock skew per clock | at most 100 ps | lbc_port 15.5 (clk_core), 28.8 (clk_p2) at SS; top 120 ps in its first trial | cts-route1, cts-top1 |
+| Insertion delay | 595 ps clk_core, 714 ps divided | lbc_port 338 ps at SS; top 661 ps in its first trial | cts-route1, cts-top1 |
+| Crossing arrival at 2:1 and 4:1 paths | within 50 ps at SS and FF | lbc_port 15.9 at SS, 13.3 at FF; top 89 ps in its first trial | cts-route1, cts-top1 |
 | SLVT share | at most 32% of cells | 0% (SLVT not used) | placement1 |
 | Static IR drop | 1.0% partition, 2.0% top | not measured | |
-| Size | about 115,000 cells planned | about 98,200 placed (4 x 21,398 + 12,608) | placement1 |
-| Global routing | no overflow | lbc_port 0, lbc_top 13,065 gcell edges | grt-trial1 |
+| Size | about 115,000 cells planned | about 98,200 placed (4 x 21,398 + 12,608); the routed partition has 25,172 with hold buffers | placement1, cts-route1 |
+| Routing | no overflow, no DRC | lbc_port routed, 0 violations; lbc_top 0 overflow at global route, not detailed-routed | cts-route1, grt-top2 |
 
 ## What is closed and what is open
 
@@ -44,14 +47,16 @@ Closed: the specification (doc/plan.rst, doc/interface.rst), the review table
 (doc/design_review.rst), the reference model, the two Murphi models, the RTL of
 both levels, the testbench (ten runs, all passing, 29 of 30 and 19 of 20
 mutants caught, 99.7% of lines and 98.0% of branches covered), a k-induction
-proof of the clock dividers, constraints for modes func and shift, and the
-flow through placement of both levels with scan chains stitched.
+proof of the clock dividers, constraints for modes func and shift, the
+flow through placement of both levels with scan chains stitched, and the
+partition's clock tree and routing.
 
-Open: clock trees, hold repair, routing (the top overflows in global
-routing), fill, GDS, the partition's views from a routed database, flat
-timing, power and IR drop, DRC and LVS, the project's own sign-off scripts
-(scan shift simulation, four-state start-up simulation, skew, insertion and
-crossing-arrival reports, latency and SLVT reports) and a whole sign-off run.
+Open: the top's clock tree (insertion, skew and crossing arrival miss their
+targets in the first trial), the top's rx and tx hold budgets, the top's
+detailed routing, GDS of both levels, flat timing, power and IR drop, DRC,
+LVS and antennas, the latency report, `make signoff`, and a whole sign-off
+run. The four-state start-up, scan shift and SLVT checks exist and pass on
+the placed levels.
 signoff/pending lists every item of the sign-off command that is not met.
 Two mutants survive: the configuration bridge's use of the AXI reset and one
 partition's boundary reset feeding only the divider reload (tb/plan.rst).
