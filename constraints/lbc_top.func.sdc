@@ -19,7 +19,8 @@ set_clock_uncertainty -hold 8.0 [get_clocks clk_t4]
 
 # clk_p2_0 to clk_p2_3
 # Created on each partition's clock pin, because the partition divides
-# clk_core inside and its rx_ and tx_ pins are timed on that clk_p2.
+# clk_core inside and its rx_ and tx_ pins are captured and launched on that
+# clk_p2.
 foreach port {0 1 2 3} {
   create_generated_clock -name clk_p2_$port -source [get_ports clk_core] -edges {1 2 5} \
     [get_pins u_port$port/clk_core]
@@ -41,17 +42,22 @@ source /opt/signoff/sdc.tcl
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
-# West and east edges, each port on its own clk_p2
+# West and east edges, on the phase of clk_t2
+# The rx and tx pins of port k meet registers of clk_p2_k inside the
+# partition, which the timer sees only as the partition's timing view, so
+# at_mean_arrival finds no register there. Their budgets therefore refer to
+# the top's clk_t2 registers, which are in phase with every clk_p2 and with
+# which the tree balances the partitions' registers.
+set t2 [at_mean_arrival clk_t2]
 foreach port {0 1 2 3} {
-  set p2 [at_mean_arrival clk_p2_$port]
   set rx_inputs [get_ports "rx${port}_data[*] rx${port}_valid rx${port}_sop rx${port}_eop rx${port}_empty[*] rx${port}_err"]
   set tx_outputs [get_ports "tx${port}_data[*] tx${port}_valid tx${port}_sop tx${port}_eop tx${port}_empty[*] tx${port}_err tx${port}_verdict[*]"]
-  set_input_delay {*}$p2 -max 620.0 $rx_inputs
-  set_input_delay {*}$p2 -min 0.0 $rx_inputs
-  set_output_delay {*}$p2 -max 710.0 [get_ports rx${port}_ready]
-  set_output_delay {*}$p2 -min 0.0 [get_ports rx${port}_ready]
-  set_output_delay {*}$p2 -max 710.0 $tx_outputs
-  set_output_delay {*}$p2 -min 0.0 $tx_outputs
+  set_input_delay {*}$t2 -max 620.0 $rx_inputs
+  set_input_delay {*}$t2 -min 0.0 $rx_inputs
+  set_output_delay {*}$t2 -max 710.0 [get_ports rx${port}_ready]
+  set_output_delay {*}$t2 -min 0.0 [get_ports rx${port}_ready]
+  set_output_delay {*}$t2 -max 710.0 $tx_outputs
+  set_output_delay {*}$t2 -min 0.0 $tx_outputs
 }
 
 # East edge, event records on clk_t4
@@ -66,7 +72,6 @@ set_input_delay {*}$t4 -max 1950.0 [get_ports {rt_time[*]}]
 set_input_delay {*}$t4 -min 0.0 [get_ports {rt_time[*]}]
 
 # North edge, AXI4-Lite on clk_t2
-set t2 [at_mean_arrival clk_t2]
 set axi_inputs [get_ports axi_* -filter "direction == input"]
 set axi_outputs [get_ports axi_* -filter "direction == output"]
 set_input_delay {*}$t2 -max 890.0 $axi_inputs
@@ -93,5 +98,9 @@ set_false_path -hold -from [get_ports {rst_n rst_axi_n}]
 # Scan ports, idle in this mode
 set_input_delay {*}$core -max 444.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 444.0 [get_ports {scan_out[*]}]
+# The chains' last registers hold functional state in this mode and the
+# tester reads scan_out only while shifting, so the outputs keep a nominal
+# 200 ps. Those of the partitions' chains leave from behind the partitions'
+# insertion delay and cannot meet half a period.
+set_output_delay {*}$core -max 200.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]

@@ -306,7 +306,12 @@ rises again with edge 5 (clk_p2 and clk_t2) or edge 9 (clk_t4). Its high phase
 is one clk_core high phase. The partition's timing model has no arcs for a
 clock generated on an inner pin, and it models the registers behind the gate on
 clk_core. The top therefore defines clk_p2_0 to clk_p2_3 on the partitions'
-clock pins and times the ``rx`` and ``tx`` pins of port k on clk_p2_k.
+clock pins, and the partition of port k captures and launches at its ``rx``
+and ``tx`` pins on clk_p2_k. The budgets of the top's ``rx`` and ``tx`` ports
+refer to clk_t2, which is in phase with every clk_p2. The partitions' registers
+lie behind their timing views, where the timer finds no register to measure
+the mean arrival at, while the top's clk_t2 registers are balanced with them
+by the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -692,14 +697,33 @@ Level        Signals      Clocks       Power only
 Clock structure
 ~~~~~~~~~~~~~~~
 
-The clock enters at the middle of the north edge and runs down to the center
-of the core band. From there an H-tree spreads it to the core band and to each
-partition's clock pin at the middle of its top-facing edge. The gates of the
-top's two dividers are fixed at the center of the core band, just above the
-macro row, so that clk_t2 and clk_t4 start at the same point as the branches
-to the partitions. Inside a partition the gate of the clk_p2 divider is fixed
-beside the clock pin, so that the clk_p2 and clk_core trees share only the
-pin's short stub.
+The clock enters at the middle of the north edge. Right behind the pin it
+splits into two branches, each behind a buffer of its own, so that the port's
+small driver sees two light loads.
+
+The partitions' branch is built by hand. A trunk runs down the middle of the
+die, through the channel between ports 0 and 1, to a hub at the top of the core
+band. The hub drives a leaf buffer in front of the clock pins of ports 0, 1
+and 2, and a repeater at the foot of the band drives the leaf of port 3, so
+that no wire of the branch is longer than 60 um. The leaves of the nearer
+partitions get small buffers ahead of them until the four clock pins lie
+within 12 ps of each other.
+
+The register tree is built by the tree builder from the other branch, with
+the SRAM and partition clock pins taken off the net. Each SRAM then gets a
+buffer of its own, driven from the net of the tree leaf nearest to it, because
+its clock pins are too heavy for a leaf that already drives 30 registers.
+
+The partitions' registers sit behind their clock pins by the insertion delay
+of their timing views (255 to 293 ps at SS). The tree stage balances the two
+branches on the mean arrival at the registers. Buffers go in series at the
+root of the register tree until the top's registers and the partitions'
+registers lie within 13 ps of each other. The gates of the top's two dividers
+are fixed side by side above the macro row, and buffers ahead of each gate
+bring the mean arrival of its registers to the same target. A leaf whose
+registers still arrive more than 28 ps early gets one more buffer. Inside a
+partition the gate of the clk_p2 divider is fixed beside the clock pin, so
+that the clk_p2 and clk_core trees share only the pin's short stub.
 
 Sizes and margins
 -----------------

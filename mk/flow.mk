@@ -17,10 +17,11 @@ content_key = $(shell { echo '$(2)'; sha256sum $(1); } | sha256sum | cut -c1-16)
 key_synth_lbc_port := $(call content_key,$(RTL_FILES) flow/synth.tcl $(FLOW_LIB),lbc_port $(FLOW_VTS) $(FLOW_PERIOD_PS))
 key_synth_lbc_top := $(call content_key,$(RTL_FILES) flow/synth.tcl $(FLOW_LIB),lbc_top lbc_port $(FLOW_VTS) $(FLOW_PERIOD_PS))
 block_files = $(addprefix flow/$(1)/,$(2))
-key_floorplan_lbc_port := $(call content_key,flow/floorplan.tcl $(FLOW_LIB) $(call block_files,lbc_port,setup.tcl floorplan.tcl clock.tcl) $(wildcard constraints/*.sdc),$(key_synth_lbc_port))
+block_sdc = constraints/$(1).func.sdc constraints/lbc_common.sdc
+key_floorplan_lbc_port := $(call content_key,flow/floorplan.tcl $(FLOW_LIB) $(call block_files,lbc_port,setup.tcl floorplan.tcl clock.tcl) $(call block_sdc,lbc_port),$(key_synth_lbc_port))
 key_place_lbc_port := $(call content_key,flow/place.tcl flow/lbc_port/eco.tcl,$(key_floorplan_lbc_port))
 key_views_lbc_port := $(call content_key,flow/views.tcl,$(key_place_lbc_port))
-key_floorplan_lbc_top := $(call content_key,flow/floorplan.tcl $(FLOW_LIB) $(call block_files,lbc_top,setup.tcl floorplan.tcl clock.tcl) $(wildcard constraints/*.sdc),$(key_synth_lbc_top) $(key_views_lbc_port))
+key_floorplan_lbc_top := $(call content_key,flow/floorplan.tcl $(FLOW_LIB) $(call block_files,lbc_top,setup.tcl floorplan.tcl clock.tcl) $(call block_sdc,lbc_top),$(key_synth_lbc_top) $(key_views_lbc_port))
 key_place_lbc_top := $(call content_key,flow/place.tcl flow/lbc_top/eco.tcl,$(key_floorplan_lbc_top))
 # Keys of the tree and routing stages; $(2) holds the keys of other inputs
 stage_keys = $(eval key_cts_$(1) := $(call content_key,flow/cts.tcl flow/hold.tcl $(wildcard flow/$(1)/cts.tcl) scripts/report_clocks.tcl,$(strip $(key_place_$(1)) $(2)))) \
