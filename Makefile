@@ -18,13 +18,16 @@ help:
 	@echo "make model           the Murphi models (outside CI)"
 	@echo "make place-lbc_port  synthesis, floorplan and placement of the port partition"
 	@echo "make place-lbc_top   the same for the top level"
+	@echo "make final-lbc_top   both levels routed, filled and streamed to GDS"
+	@echo "make signoff         every level to GDS, the sign-off command and the own scripts"
+	@echo "make signoff-selftest  every own script on its bad inputs"
 
 include $(sort $(wildcard mk/*.mk))
 
 # testbench, coverage and mutants through the sign-off command
 ci-function:
-	$(SIGNOFF) run signoff/lbc_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-lbc_top
-	$(SIGNOFF) run signoff/lbc_port.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-lbc_port
+	$(SIGNOFF) run signoff/lbc_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-lbc_top
+	$(SIGNOFF) run signoff/lbc_port.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-lbc_port
 
 # partition flow through placement, with its own gates
 ci-flow: place-lbc_port check-floorplan-lbc_port check-floorplan-selftest flow-gates-selftest
@@ -32,9 +35,9 @@ ci-flow: place-lbc_port check-floorplan-lbc_port check-floorplan-selftest flow-g
 # constraints and taps of every level before routing
 ci-early: place-lbc_port views-lbc_port synth-lbc_top
 	$(SIGNOFF) run signoff/lbc_port.toml --early $(BUILD)/lbc_port/3_place.odb --out $(BUILD)/signoff/early-lbc_port
-	$(SIGNOFF) run signoff/lbc_top.toml --early $(BUILD)/lbc_top/1_synth.v --out $(BUILD)/signoff/early-lbc_top
+	$(SIGNOFF) run signoff/lbc_top.toml -D PORT_VIEWS=$(BUILD)/lbc_port --early $(BUILD)/lbc_top/1_synth.v --out $(BUILD)/signoff/early-lbc_top
 
-test: formal formal-selftest ci-function ci-flow ci-early
+test: formal formal-selftest ci-function ci-flow ci-early latency-report-selftest
 	@echo "TEST PASS"
 
 clean:

@@ -9,7 +9,10 @@ source $flow_dir/$block/setup.tcl
 set_thread_count $::env(THREADS)
 
 # Read the level with its tree
-read_kit $vts {ss ff} $macro_lefs $macro_libs
+# A hold round reads its corner alone, because with both corners loaded a
+# divided clock takes the slow latency up to its gate at the fast corner.
+set hold_corner [expr {[info exists ::env(HOLD_CORNER)] ? $::env(HOLD_CORNER) : ""}]
+read_kit $vts [expr {$hold_corner eq "" ? {ss ff} : [list $hold_corner]}] $macro_lefs $macro_libs
 read_db $out/[expr {[info exists ::env(INPUT)] ? $::env(INPUT) : "4_cts"}].odb
 set ::clock_tree_built 1
 read_constraints $sdc
@@ -25,6 +28,24 @@ if {[file exists $flow_dir/$block/route.tcl]} {
 
 # Route, stopping on any overflow
 global_route -verbose -congestion_report_file $out/reports/5_1_grt.congestion.rpt
+
+# Repair setup, or hold in a round of its own, on global routing parasitics
+# The utilization cap counts macros, so only a level without them has one.
+estimate_parasitics -global_routing
+set repair_limits [expr {[llength $macro_lefs] ? {} : {-max_utilization 70}}]
+global_route -start_incremental
+if {$hold_corner eq ""} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$repair_limits
+} else {
+  repair_timing -hold -hold_margin 10 {*}$repair_limits
+}
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $out/reports/5_1_grt.incremental.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
 # Check that no guide lies above the level's top layer

@@ -13,6 +13,11 @@ set_thread_count $::env(THREADS)
 read_kit $vts [list $corner] $macro_lefs $macro_libs
 read_db $out/$::env(INPUT).odb
 set ::clock_tree_built 1
+# A round in shift mode reads that mode's constraints, so that the shift
+# paths get hold repair too.
+if {[info exists ::env(MODE)]} {
+  set sdc constraints/$block.$::env(MODE).sdc
+}
 read_constraints $sdc
 set_dont_use $dont_use
 set_kit_rc

@@ -17,7 +17,7 @@ content_key = $(shell { echo '$(2)'; sha256sum $(1); } | sha256sum | cut -c1-16)
 key_synth_lbc_port := $(call content_key,$(RTL_FILES) flow/synth.tcl $(FLOW_LIB),lbc_port $(FLOW_VTS) $(FLOW_PERIOD_PS))
 key_synth_lbc_top := $(call content_key,$(RTL_FILES) flow/synth.tcl $(FLOW_LIB),lbc_top lbc_port $(FLOW_VTS) $(FLOW_PERIOD_PS))
 block_files = $(addprefix flow/$(1)/,$(2))
-block_sdc = constraints/$(1).func.sdc constraints/lbc_common.sdc
+block_sdc = constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/lbc_common.sdc
 key_floorplan_lbc_port := $(call content_key,flow/floorplan.tcl $(FLOW_LIB) $(call block_files,lbc_port,setup.tcl floorplan.tcl clock.tcl) $(call block_sdc,lbc_port),$(key_synth_lbc_port))
 key_place_lbc_port := $(call content_key,flow/place.tcl flow/lbc_port/eco.tcl,$(key_floorplan_lbc_port))
 key_views_lbc_port := $(call content_key,flow/views.tcl,$(key_place_lbc_port))
@@ -59,13 +59,20 @@ report_command = $(OPENROAD) -no_init -exit scripts/report_clocks.tcl
 stage_reports = env $(call flow_env,$(1)) $(4) STAGE=$(2) PARASITICS=$(3) CORNER=ss $(report_command) \
   && env $(call flow_env,$(1)) $(4) STAGE=$(2) PARASITICS=$(3) CORNER=ff $(report_command)
 
-# Clock tree, then hold repair at each corner alone, then reports by corner
+# Clock tree, then hold repair at each corner alone, in both modes, then
+# reports by corner
 # $(2) holds settings for every session, such as the partition's views.
 cts_command = sh -c '$(call openroad_command,$(1),$(2),cts) \
   && $(call openroad_command,$(1),$(2) CORNER=ff INPUT=4_1_cts OUTPUT=4_2_hold,hold) \
   && $(call openroad_command,$(1),$(2) CORNER=ss INPUT=4_2_hold OUTPUT=4_cts,hold) \
+  && $(call openroad_command,$(1),$(2) MODE=shift CORNER=ff INPUT=4_cts OUTPUT=4_cts,hold) \
+  && $(call openroad_command,$(1),$(2) MODE=shift CORNER=ss INPUT=4_cts OUTPUT=4_cts,hold) \
   && $(call stage_reports,$(1),4_cts,placement,$(2))'
-grt_command = sh -c '$(call openroad_command,$(1),$(2),grt) && $(call stage_reports,$(1),5_1_grt,global_routing,$(2))'
+grt_command = sh -c '$(call openroad_command,$(1),$(2),grt) $(call grt_hold_$(1),$(2)) && $(call stage_reports,$(1),5_1_grt,global_routing,$(2))'
+# The top repairs hold at global route too, a corner at a time, since its
+# clock nets lengthen most there.
+grt_hold_lbc_top = && $(call openroad_command,lbc_top,$(1) HOLD_CORNER=ff INPUT=5_1_grt,grt) \
+  && $(call openroad_command,lbc_top,$(1) HOLD_CORNER=ss INPUT=5_1_grt,grt)
 route_command = sh -c '$(call openroad_command,$(1),$(2),route) && $(call stage_reports,$(1),5_route,extracted,$(2))'
 
 # The top's tree and routes see the routed partition's views.

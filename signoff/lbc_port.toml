@@ -15,6 +15,11 @@ sdc = ["constraints/lbc_port.func.sdc"]
 name = "shift"
 sdc = ["constraints/lbc_port.shift.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "the partition's registers are whole 32-bit words, so the byte offset of the configuration address is not decoded"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -2,6 +2,10 @@
 include = "signoff/lbc_top.limits.toml"
 design = "design.json"
 
+# the routed partition's views; the early run takes the placed ones
+[vars]
+PORT_VIEWS = "build/lbc_port/5_route"
+
 [files]
 synth = "build/lbc_top/1_synth.v"
 odb = "build/lbc_top/6_final.odb"
@@ -26,9 +30,9 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 # the port partition, hardened and placed four times
 [[macro]]
 name = "lbc_port"
-lef = "build/lbc_port/lbc_port.lef"
+lef = "$PORT_VIEWS/lbc_port.lef"
 gds = "build/lbc_port/6_final.gds"
-lib = { slow = "build/lbc_port/lbc_port_SS.lib", typical = "build/lbc_port/lbc_port_TT.lib", fast = "build/lbc_port/lbc_port_FF.lib" }
+lib = { slow = "$PORT_VIEWS/lbc_port_SS.lib", typical = "$PORT_VIEWS/lbc_port_TT.lib", fast = "$PORT_VIEWS/lbc_port_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

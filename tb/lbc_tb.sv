@@ -317,6 +317,8 @@ module lbc_tb;
   realtime     traffic_start_ns;
   realtime     traffic_end_ns;
   int          latency_max;
+  int          port_latency_min [4];
+  int          port_latency_max [4];
 
   // register access master
   bit          axi_active;
@@ -694,6 +696,8 @@ module lbc_tb;
     end
     if ((cycle - word.take) / 2 < latency_min) latency_min = (cycle - word.take) / 2;
     if ((cycle - word.take) / 2 > latency_max) latency_max = (cycle - word.take) / 2;
+    if ((cycle - word.take) / 2 < port_latency_min[p]) port_latency_min[p] = (cycle - word.take) / 2;
+    if ((cycle - word.take) / 2 > port_latency_max[p]) port_latency_max[p] = (cycle - word.take) / 2;
     words_checked[p]++;
     if (word.epoch != tx_epoch[p]) begin
       tx_epoch[p] = word.epoch;
@@ -1225,6 +1229,10 @@ module lbc_tb;
       $display("FIGURE latency_cycles %0d", latency_max);
       $display("FIGURE min_latency_cycles %0d", latency_min);
       $display("FIGURE max_latency_cycles %0d", latency_max);
+      for (int p = 0; p < 4; p++) begin
+        $display("FIGURE min_latency_cycles_port%0d %0d", p, port_latency_min[p]);
+        $display("FIGURE max_latency_cycles_port%0d %0d", p, port_latency_max[p]);
+      end
       $display("FIGURE traffic_start_ns %0d", longint'(traffic_start_ns));
       $display("FIGURE traffic_end_ns %0d", longint'(traffic_end_ns));
     end
@@ -1358,6 +1366,10 @@ module lbc_tb;
     traffic_start_ns = 0;
     traffic_end_ns = 0;
     latency_max = 0;
+    foreach (port_latency_min[p]) begin
+      port_latency_min[p] = 1 << 30;
+      port_latency_max[p] = 0;
+    end
 
     // run options
     if (!$value$plusargs("period_ns=%f", period_ns)) begin

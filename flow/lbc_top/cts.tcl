@@ -48,9 +48,12 @@ foreach iterm [$clock_net getITerms] {
 puts "Took [llength $sram_pins] SRAM and [llength $partition_pins] partition clock pins off the tree"
 
 # Build the register tree from the clock pin
+# Small clusters and balanced levels keep the leaves' wires short; with
+# clusters of 30 over 60 um the registers spread over 130 ps.
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
+  -balance_levels -obstruction_aware
 
 # Tree helpers
 proc new_clock_buffer {name master x y} {
@@ -372,7 +375,7 @@ foreach gate_name {u_divider_t2.u_gate.u_cell u_divider_t4.u_gate.u_cell} {
 }
 
 # Hold back the early leaves
-# A leaf whose sinks arrive more than 28 ps ahead of the target gets one
+# A leaf whose sinks arrive more than 20 ps ahead of the target gets one
 # small buffer ahead of it in each round. A buffer that also drives other
 # buffers is left alone, since holding it back moves its whole branch.
 for {set round 0} {$round < 3} {incr round} {
@@ -397,12 +400,31 @@ for {set round 0} {$round < 3} {incr round} {
       continue
     }
     set mean [mean_arrival $pins]
-    if {$target - $mean > 28.0} {
+    if {$target - $mean > 20.0} {
       buffer_loads [list [$leaf findITerm A]] BUFx2_ASAP7_75t_L ${leaf_name}_delay
       incr moved
     }
   }
   puts "Leaf round $round: held back $moved leaves"
+  if {!$moved} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Hold back single early registers
+# A register on an inner buffer of the tree that still arrives more than
+# 40 ps early gets small buffers of its own, one in each round.
+for {set round 0} {$round < 3} {incr round} {
+  set moved 0
+  foreach pin [register_clock_pins] {
+    if {$target - [get_property $pin arrival_max_rise] > 40.0} {
+      buffer_loads [list [sta::sta_to_db_pin $pin]] BUFx2_ASAP7_75t_L clk_register_delay
+      incr moved
+    }
+  }
+  puts "Register round $round: held back $moved single registers"
   if {!$moved} {
     break
   }
