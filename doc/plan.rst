@@ -563,8 +563,12 @@ Floorplan
 
 The die is 200.016 um wide and 235.17 um tall, with a core margin of 1.08 um.
 Its rows are 0.27 um high. The four port partitions are strips of 192.024 by
-38.07 um at x = 3.996 um, so that the top keeps a margin of 3.996 um on each
-side for its port buffers. The 256-bit delay line of each partition runs west
+38.07 um at x = 4.32 um, which leaves the top 3.24 um on the west side and
+2.59 um on the east side for its port buffers. The offset is a multiple of
+both the site width (0.054 um) and the M5 track pitch (0.048 um), so that the
+partitions' pins on their top-facing edges lie on the top's tracks. At
+3.996 um every such pin was 12 nm off the track, and the router found no
+access point for ``cfg_ack``. The 256-bit delay line of each partition runs west
 to east. From south to north the die holds these bands:
 
 ============== ========== =========== ====== ========================================

@@ -23,7 +23,7 @@ set macro_libs [list \
 set die_width 200.016
 set die_height 235.17
 set core_margin 1.08
-set partition_x 3.996
+set partition_x 4.32
 set partition_y {187.38 141.21 47.25 1.08}
 set partition_orient {MX MX R0 R0}
 set core_band {85.32 141.21}

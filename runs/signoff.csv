@@ -1,0 +1,27 @@
+name,figure,value
+lbc_port,bench_latency_cycles,11
+lbc_port,bench_max_latency_cycles,11
+lbc_port,bench_max_latency_cycles_port0,11
+lbc_port,bench_max_latency_cycles_port1,11
+lbc_port,bench_max_latency_cycles_port2,11
+lbc_port,bench_max_latency_cycles_port3,11
+lbc_port,bench_min_latency_cycles,11
+lbc_port,bench_min_latency_cycles_port0,11
+lbc_port,bench_min_latency_cycles_port1,11
+lbc_port,bench_min_latency_cycles_port2,11
+lbc_port,bench_min_latency_cycles_port3,11
+lbc_port,bench_msgs_per_kcycle,500
+lbc_port,bench_traffic_end_ns,3857
+lbc_port,bench_traffic_start_ns,813
+lbc_port,cell_area_um2,4191.18
+lbc_port,core_area_um2,6818.02
+lbc_port,die_area_um2,7310.35
+lbc_port,excepted_endpoints,0
+lbc_port,exceptions,4
+lbc_port,hold_slack_ns,0.000624
+lbc_port,period_ns,0.8889
+lbc_port,power_mw,9.71114
+lbc_port,setup_slack_ns,0.15591
+lbc_port,synth_cells,20842
+lbc_port,timed_endpoints,26712
+lbc_port,wire_length_um,180910
