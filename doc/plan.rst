@@ -564,27 +564,32 @@ Floorplan
 The die is 200.016 um wide and 235.17 um tall, with a core margin of 1.08 um.
 Its rows are 0.27 um high. The four port partitions are strips of 192.024 by
 38.07 um at x = 4.32 um, which leaves the top 3.24 um on the west side and
-2.59 um on the east side for its port buffers. The offset is a multiple of
-both the site width (0.054 um) and the M5 track pitch (0.048 um), so that the
-partitions' pins on their top-facing edges lie on the top's tracks. At
-3.996 um every such pin was 12 nm off the track, and the router found no
-access point for ``cfg_ack``. The 256-bit delay line of each partition runs west
+2.59 um on the east side for its port buffers. The 256-bit delay line of each partition runs west
 to east. From south to north the die holds these bands:
 
 ============== ========== =========== ====== ========================================
 Band           y (um)     Height (um) Rows   Content
 ============== ========== =========== ====== ========================================
-Margin         0          1.08        4      Core margin
-Port 3         1.08       38.07       141    ``u_port3``, orientation R0
-Channel        39.15      8.10        30     Repeaters of port 3's M7 crossings
-Port 2         47.25      38.07       141    ``u_port2``, orientation R0
-Core band      85.32      55.89       207    Twelve SRAM macros and the engine
-Port 1         141.21     38.07       141    ``u_port1``, orientation MX
-Channel        179.28     8.10        30     Repeaters of port 0's M7 crossings
-Port 0         187.38     38.07       141    ``u_port0``, orientation MX
-North band     225.45     9.72        36     North pins and their first registers,
+Margin         0          2.16        8      Core margin and four rows left empty
+Port 3         2.16       38.07       141    ``u_port3``, orientation R0
+Channel        40.23      7.29        27     Repeaters of port 3's M7 crossings
+Port 2         47.52      38.07       141    ``u_port2``, orientation R0
+Core band      85.59      54.54       202    Twelve SRAM macros and the engine
+Port 1         140.13     38.07       141    ``u_port1``, orientation MX
+Channel        178.20     7.29        27     Repeaters of port 0's M7 crossings
+Port 0         185.49     38.07       141    ``u_port0``, orientation MX
+North band     223.56     11.61       43     North pins and their first registers,
                                              with the core margin
 ============== ========== =========== ====== ========================================
+
+Each partition lies on the top's row grid and on its M4 and M5 track grids,
+so that every pin of the partition lies on a top track. An R0 partition's y is
+a multiple of 2.16 um, and an MX partition's is 1.89 um plus such a multiple,
+because its pins are mirrored about its height of 38.07 um. With the first
+offsets (x = 3.996 um, ports at 187.38, 141.21, 47.25 and 1.08 um) the pins
+were 12 nm off the M5 tracks and 18 nm off the M4 tracks, and the router found
+no access point for one pin of each partition, a different pin for each
+offset that was tried.
 
 Ports 0 and 1 are mirrored about the x axis (MX), so that every partition's
 top-facing edge, with its ``req_``, ``rsp_``, ``cfg_``, ``rt_``, ``ctl_``, scan
@@ -592,7 +597,7 @@ and clock pins, faces the core band. Ports 0 and 3 reach the core band on M7
 over their neighbor, with repeaters in the channel. A soft blockage over each
 channel keeps global placement out, because logic placed there pulls the
 engine's wires over the partitions, where only M7 is free. Repair buffers may
-still be placed in it. Each channel is 8.1 um wide, inside the requirements'
+still be placed in it. Each channel is 7.29 um wide, inside the requirements'
 limit of 12 um.
 
 Pins
@@ -770,11 +775,11 @@ Twelve macros at a pitch of 13.36 um take 160.32 um of the width. The die
 width of 200.016 um (3,704 sites of 0.054 um) leaves about 20 um at each end
 of the macro row, and the partitions take that width less the two side
 margins. The core band is the macro height of 33.6 um, a halo of 1.0 um above and below and
-about 10 um of rows on each side (37 rows), in all 55.89 um or 207 rows. The
+about 9.5 um of rows on each side, in all 54.54 um or 202 rows. The
 rows above and below the macro row hold about 4,000 um2. The top's own cells
 take 1,733 um2 after placement (placement1), so even if all of them sat there,
 about 57% would stay free for the partition buses and their repeaters. The
-north band has 32 rows (8.64 um) for the north pins and their first
+north band has 39 rows (10.53 um) for the north pins and their first
 registers. The die's height is the sum of the bands, 235.17 um.
 
 Pins per edge

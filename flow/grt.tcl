@@ -41,7 +41,9 @@ if {$hold_corner eq ""} {
 }
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $out/reports/5_1_grt.incremental.rpt
+# The repair's new buffers can leave a few gcells over capacity, which the
+# detailed router resolves; the first route above must be clean.
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/5_1_grt.incremental.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -19,6 +19,10 @@ cts-route1 lbc_port     clock tree f756834   +158.9 0      +9.2      --    --   
 cts-route1 lbc_port     global rt  f756834   +151.9 0      +5.2      --    0          4,066
 cts-route1 lbc_port     routed     f756834   +154.6 0      +3.5      0     0          4,066 and fill
 cts-top1   lbc_top      clock tree f756834   -45.2  -88.3  -132.2    --    --         1,806 own cells, 16 macros
+cts-top2   lbc_top      clock tree 737705f   +2.5   0      -44.8     --    --         before hold repair
+route2     lbc_port     signed off 737705f   +155.9 0      +0.6      0     0          4,191 (61.8% of core)
+route-top1 lbc_top      clock tree see rec.  -21.0  -163.7 +10.0     --    --         2,048 own cells, 16 macros
+route-top1 lbc_top      global rt  see rec.  -425.1 -12237 -99.9     --    0          after hold repair
 ========== ============ ========== ========= ====== ====== ========= ===== ========== ===============================
 
 Runs marked f756834 were made with the scripts of that commit before it was
@@ -26,5 +30,10 @@ written, on the same RTL. The top's global route (grt-top2) has ideal clocks. Th
 had no hold repair, and its hold figure is the port budget error that its
 record describes.
 
+route2's figures are the sign-off command's, from its own extraction, with the
+worst hold over both modes (shift mode at FF). The other rows are the flow's
+own reports. route-top1 did not route; its record gives the causes.
+
 Records: placement1.rst, grt-trial1.rst, grt-top2.rst, cts-route1.rst,
-cts-top1.rst.
+cts-top1.rst, cts-top2.rst, route2.rst, route-top1.rst. Sign-off figures of
+each recorded whole run are in signoff.csv.

@@ -35,22 +35,27 @@ functional rounds. The byte offset bits of ``cfg_addr`` are listed under
 Result
 ------
 
-=============================== ============ ===========
-Partition, whole sign-off       cts-route1   route2
-=============================== ============ ===========
-Setup, func SS (ps)             +152.5       +155.9
-Hold, func FF (ps)              +1.9         +2.2
-Hold, shift FF (ps)             -6.4         +0.6
-scan_en slew at SS              314.5 ns     within 320 ps
-Clock skew / insertion (ps)     26.6 / 303   42.3 / 305
-Clock slew at TT (ps)           51.9         58.5
-Cells, utilization              25,173, 60.0%  25,774, 61.8%
-Power, IR drop                  9.70 mW, 0.39%  9.71 mW, 0.38%
-DRC, router violations          0, 0         0, 0
-Verdict                         FAIL         SIGNOFF PASS
-=============================== ============ ===========
+=============================== ============== ==============
+Partition, whole sign-off       cts-route1     route2
+=============================== ============== ==============
+Setup, func SS (ps)             +152.5         +155.9
+Hold, func FF (ps)              +1.9           +2.2
+Hold, shift FF (ps)             -6.4           +0.6
+scan_en slew at SS              314.5 ns       within 320 ps
+Clock skew, insertion (ps)      26.6, 303      42.3, 305
+Clock slew at TT (ps)           51.9           58.5
+Cells                           25,173         25,774
+Utilization                     60.0%          61.8%
+Power (mW)                      9.70           9.71
+IR drop                         0.39%          0.38%
+DRC, router violations          0, 0           0, 0
+Verdict                         FAIL           SIGNOFF PASS
+=============================== ============== ==============
 
 The sign-off command's figures are from its own extraction and timing. The
 clock slew at TT is 1.5 ps under the kit's 60 ps limit. The partition's
 views for the top (LEF and one Liberty file per corner, each written in a
 session of its own) come from this routed database.
+
+.. image:: images/lbc_port_final.png
+   :width: 700

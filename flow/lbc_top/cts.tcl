@@ -48,12 +48,11 @@ foreach iterm [$clock_net getITerms] {
 puts "Took [llength $sram_pins] SRAM and [llength $partition_pins] partition clock pins off the tree"
 
 # Build the register tree from the clock pin
-# Small clusters and balanced levels keep the leaves' wires short; with
-# clusters of 30 over 60 um the registers spread over 130 ps.
+# Small clusters keep the leaves' wires short; with clusters of 30 over
+# 60 um the registers spread over 130 ps.
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
-  -balance_levels -obstruction_aware
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30
 
 # Tree helpers
 proc new_clock_buffer {name master x y} {

@@ -18,15 +18,19 @@ set macro_libs [list \
 
 # Die and bands, south to north, in rows of 0.27 um
 # Port strips are 141 rows (the partition's height), the channels between
-# ports 30 rows (8.1 um) and the core band 207 rows (55.89 um). The north
-# band takes what is left of the die, 9.72 um with the core margin.
+# ports 27 rows (7.29 um) and the core band 202 rows (54.54 um). The north
+# band takes what is left of the die, 10.53 um and the core margin.
+# Each partition sits on both the row grid and the M4 and M5 track grids of
+# the top, since pins off the tracks got no access point in routing: x is a
+# multiple of 0.432 um, y of 2.16 um for R0 and 1.89 um plus a multiple of
+# 2.16 um for MX.
 set die_width 200.016
 set die_height 235.17
 set core_margin 1.08
 set partition_x 4.32
-set partition_y {187.38 141.21 47.25 1.08}
+set partition_y {185.49 140.13 47.52 2.16}
 set partition_orient {MX MX R0 R0}
-set core_band {85.32 141.21}
+set core_band {85.59 140.13}
 
 # Macro row along the middle of the core band, west to east
 # Every macro has its pins on its west edge, with a channel on that side.
