@@ -75,6 +75,15 @@ two hold rounds, many hold buffers.
 .. image:: images/lbc_top_grt3.png
    :width: 500
 
+Whole sign-off run
+------------------
+
+``signoff run signoff/lbc_top.toml`` on this state, both modes, ends in
+SIGNOFF OPEN. Lock, size, design, bench, coverage (99.7% of lines, 98.0% of
+branches), mutants (29 of 30, 19 of 20) and goals pass. Every item that needs
+the top's final database fails on its absence, and each is listed in
+signoff/pending.
+
 Open
 ----
 

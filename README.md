@@ -63,8 +63,10 @@ Open:
 * The top's SRAM pin channels (5 um), where detailed routing finds no path
   for 31 nets.
 * The top's GDS, final database and a whole sign-off run that reaches its
-  layout. signoff/pending lists every item of the command that is not met,
-  with its figure.
+  layout. A whole run on the present state ends in SIGNOFF OPEN: lock, size,
+  design, bench, coverage, mutants and goals pass, and every item that needs
+  the final database fails on its absence (route-top1). signoff/pending lists
+  every item of the command that is not met, with its figure.
 * The own scripts that need the top's final database have not run on final
   data: flat timing and the flat clock report (`make flat-timing`,
   `make flat-clocks`). Their self tests fail on the bad inputs as they should,
