@@ -75,6 +75,21 @@ two hold rounds, many hold buffers.
 .. image:: images/lbc_top_grt3.png
    :width: 500
 
+Two more attempts
+-----------------
+
+Two changes were tried and not kept. With 7 um SRAM pin channels and hold
+repair at global route at FF only, setup after the global route's repair was
+-33.3 ps at SS and 589 hold buffers went in, but detailed routing again
+stopped in the first iteration, on 34 nets at the pins of eight SRAMs. The
+SRAMs' pins lie on tracks of the macro's own origin (pin centres at
+0.012 um plus a multiple of 0.048 um), and the macros sat at y = 96.12 um,
+half an M4 pitch off the top's tracks. Placing them on the M4 grid in y and
+on a 0.144 um grid in x left slices of rows between two macros without a
+supply strap, and the floorplan stage stopped on check_power_grid (27 edge
+taps unconnected on VDD). The SRAMs' track alignment, with straps that reach
+every row slice, is the next step for the top.
+
 Whole sign-off run
 ------------------
 
@@ -90,6 +105,7 @@ Open
 * The top's register tree: a tree whose branch points stay in the core band
   (its registers are 1,813 there and 377 in the north band), measured on
   global-route parasitics before hold repair.
-* Wider SRAM pin channels, and hold buffers kept out of them.
+* The SRAMs on the top's track grids, with every row slice between them on
+  the supply grid.
 * Hold repair at global route only after the tree's skew is down.
 * No GDS, final database or whole sign-off run of the top.

@@ -60,8 +60,9 @@ Open:
 * The top's register tree. Its registers spread over about 97 ps, a few leaves
   run 100 ps late on global-route parasitics, and hold repair then breaks
   setup (route-top1).
-* The top's SRAM pin channels (5 um), where detailed routing finds no path
-  for 31 nets.
+* The top's SRAM pins, where detailed routing finds no path for 31 nets. The
+  macros sit off the top's M4 tracks; a wider pin channel did not help
+  (route-top1).
 * The top's GDS, final database and a whole sign-off run that reaches its
   layout. A whole run on the present state ends in SIGNOFF OPEN: lock, size,
   design, bench, coverage, mutants and goals pass, and every item that needs
