@@ -645,7 +645,8 @@ nearest the top-facing edge. The west edge is padded to the east edge's 297
 slots. Each top pin on the west and east edges is placed at the height of the
 partition pin that it feeds, so the port buffers sit in the side margins and
 the wires run straight. The ``evt_`` pins lie on the east edge within the core
-band, beside the FIFO macros. The clock pin of each level is at the middle of
+band, beside the FIFO macros, half above and half below the last macro, since
+the macro row reaches the core's east edge. The clock pin of each level is at the middle of
 its north edge.
 
 SRAM macros
@@ -655,11 +656,20 @@ The twelve macros stand in one row along the middle of the core band, all in
 orientation R0. From west to east the row holds ``u_symbol0`` to
 ``u_symbol3``, ``u_flow0`` and ``u_flow1``, ``u_symbol4`` to ``u_symbol7``, and
 the FIFO pair ``u_fifo_high`` and ``u_fifo_low`` at the east end beside the
-``evt_`` pins. Every macro has its pins on its west edge, and each takes a
-pitch of 13.36 um (its width of 8.36 um and a channel of 5.0 um on its pin
-side). The row starts at x = 19.872 um. The 128x64 macros are 33.6 um tall and
-sit at y = 96.39 um. The 64x64 macros are 28.0 um tall and are centered on the
-same row at y = 99.36 um. Every macro has a hard halo of 1.0 um on each side.
+``evt_`` pins. Every macro has its pins on its west edge, and the row takes
+the core's width at a pitch of 16.272 um (113 times 0.144 um): each macro's
+width of 8.36 um and a pin channel of 7.912 um on its west side. Between the
+halos of two macros this leaves a slice of rows 5.9 um wide, wider than the
+M5 straps' pitch of 5.4 um, so every slice holds a VDD and a VSS strap. The
+row starts at x = 9.072 um and ends at 196.424 um. Each macro sits on the
+top's M4 track grid in y, since its pins lie 0.012 um plus a multiple of
+0.048 um above its origin, as the top's tracks do, and on a 0.144 um grid in
+x, which puts the M3 and M5 tracks at the same offset from every macro's
+pins. Off the M4 grid by half a pitch, the pins left detailed routing without
+a path at the first iteration (run route-top1). The 128x64 macros are 33.6 um
+tall and sit at y = 96.048 um. The 64x64 macros are 28.0 um tall and sit at
+y = 98.88 um, the nearest track position to the row's middle. Every macro has
+a hard halo of 1.0 um on each side.
 A soft blockage over its pin channel keeps global placement out and leaves
 room for hold buffers at the pins.
 
@@ -718,21 +728,54 @@ that no wire of the branch is longer than 60 um. The leaves of the nearer
 partitions get small buffers ahead of them until the four clock pins lie
 within 12 ps of each other.
 
-The register tree is built by the tree builder from the other branch, with
-the SRAM and partition clock pins taken off the net. Each SRAM then gets a
-buffer of its own, driven from the net of the tree leaf nearest to it, because
-its clock pins are too heavy for a leaf that already drives 30 registers.
+The register side is built from the other branch. The SRAM and partition
+clock pins are taken off the net first. The registers above partition 1 (the
+north band and the channel between ports 0 and 1) and those of the core band
+lie 90 um apart, across two partitions, and one tree over both put its inner
+buffers in that channel, 100 um from the core band's leaves. So the input
+buffer beside the pin drives two roots: a north root beside it, and a hub at
+the top of the core band through a trunk with a repeater in the channel
+between ports 0 and 1, like the partitions' branch. The tree builder then
+builds one tree on each root. The clock gates hang ahead of the trees: those
+of the north band (clk_t2's divider gate and the register file's two capture
+gates) on the input buffer's net, clk_t4's divider gate on the trunk's
+repeater. Each gate's output gets a tree of its own. clk_t4's registers lie in
+both bands, so a buffer beside its gate drives the core band's part, and a
+second one drives a repeater in the channel that roots the north part. Each
+SRAM then gets a buffer of its own, driven from the net of the tree leaf
+nearest to it, because its clock pins are too heavy for a leaf that already
+drives 20 registers.
 
 The partitions' registers sit behind their clock pins by the insertion delay
-of their timing views (255 to 293 ps at SS). The tree stage balances the two
-branches on the mean arrival at the registers. Buffers go in series at the
-root of the register tree until the top's registers and the partitions'
-registers lie within 13 ps of each other. The gates of the top's two dividers
-are fixed side by side above the macro row, and buffers ahead of each gate
-bring the mean arrival of its registers to the same target. A leaf whose
-registers still arrive more than 28 ps early gets one more buffer. Inside a
-partition the gate of the clk_p2 divider is fixed beside the clock pin, so
-that the clk_p2 and clk_core trees share only the pin's short stub.
+of their timing views (254 to 307 ps at SS). The tree stage balances the
+branches on global-route parasitics, since the trunks and the upper levels of
+the core band's tree run 50 to 70 um and their delay grew by 60 ps over the
+placement estimate there, against 8 ps for the north tree. Every balancing
+round routes its new buffers incrementally. In order:
+
+#. Buffers ahead of the nearer partitions' leaves bring the four clock pins
+   within 12 ps of each other.
+#. Buffers ahead of the earlier root bring the north and core trees' mean
+   arrivals within 13 ps of each other, and the same for the two parts of
+   clk_t4's tree.
+#. Where a gate's registers arrive more than 8 ps after the free trees',
+   buffers go ahead of both roots.
+#. Buffers ahead of the input buffer, or ahead of the partitions' branch,
+   bring the free trees' registers within 13 ps of the partitions'
+   registers.
+#. Buffers ahead of each gate bring its registers' mean to no more than 8 ps
+   ahead of the partitions' registers. The rx and tx budgets refer to
+   clk_t2's registers, and registers of a gate that come early miss hold at
+   the partitions' inputs at FF, so a gate's registers rather come late than
+   early.
+#. A leaf whose registers still arrive more than 20 ps early gets a small
+   buffer, and a single register more than 40 ps early one of its own.
+
+The top repairs hold only at global route, a corner and a mode at a time,
+since on placement estimates the balanced tree shows hold misses that are not
+there. Inside a partition the gate of the clk_p2 divider is fixed beside the
+clock pin, so that the clk_p2 and clk_core trees share only the pin's short
+stub.
 
 Sizes and margins
 -----------------
@@ -771,12 +814,14 @@ side the strip is 38.07 um, or 141 rows. After placement the cells take
 Core band and die
 ~~~~~~~~~~~~~~~~~
 
-Twelve macros at a pitch of 13.36 um take 160.32 um of the width. The die
-width of 200.016 um (3,704 sites of 0.054 um) leaves about 20 um at each end
-of the macro row, and the partitions take that width less the two side
-margins. The core band is the macro height of 33.6 um, a halo of 1.0 um above and below and
-about 9.5 um of rows on each side, in all 54.54 um or 202 rows. The
-rows above and below the macro row hold about 4,000 um2. The top's own cells
+Twelve macros at a pitch of 16.272 um take 195.264 um of the width, the
+core's width of 197.856 um less 2.592 um: the die width of 200.016 um (3,704
+sites of 0.054 um) holds the row with its west pin channel, and the
+partitions take that width less the two side margins. The core band is the
+macro height of 33.6 um, a halo of 1.0 um above and below and about 9.5 um of
+rows on each side, in all 54.54 um or 202 rows. The rows above and below the
+macro row hold about 3,700 um2, and the slices between the macros about
+2,500 um2 more. The top's own cells
 take 1,733 um2 after placement (placement1), so even if all of them sat there,
 about 57% would stay free for the partition buses and their repeaters. The
 north band has 39 rows (10.53 um) for the north pins and their first
@@ -794,7 +839,7 @@ Edge                              Pins   Length (um)  Tracks       Use
 ``lbc_port`` west or east         297    34.91        727          41%
 ``lbc_port`` top-facing           292    192.02       4,000        7%
 ``lbc_top`` west or east, a port  297    34.91        727          41%
-``lbc_top`` east, ``evt_``        130    53.89        1,122        12%
+``lbc_top`` east, ``evt_``        130    18.71        389          33%
 ``lbc_top`` north                 224    200.02       4,167        5%
 ================================= ====== ============ ============ ==========
 

@@ -15,6 +15,10 @@ set hold_corner [expr {[info exists ::env(HOLD_CORNER)] ? $::env(HOLD_CORNER) : 
 read_kit $vts [expr {$hold_corner eq "" ? {ss ff} : [list $hold_corner]}] $macro_lefs $macro_libs
 read_db $out/[expr {[info exists ::env(INPUT)] ? $::env(INPUT) : "4_cts"}].odb
 set ::clock_tree_built 1
+# A hold round in shift mode reads that mode's constraints.
+if {[info exists ::env(MODE)]} {
+  set sdc constraints/$block.$::env(MODE).sdc
+}
 read_constraints $sdc
 set_dont_use $dont_use
 set_kit_rc
@@ -34,6 +38,10 @@ global_route -verbose -congestion_report_file $out/reports/5_1_grt.congestion.rp
 estimate_parasitics -global_routing
 set repair_limits [expr {[llength $macro_lefs] ? {} : {-max_utilization 70}}]
 global_route -start_incremental
+# A level's own repairs, ahead of the timing repair
+if {[file exists $flow_dir/$block/grt_repair.tcl]} {
+  source $flow_dir/$block/grt_repair.tcl
+}
 if {$hold_corner eq ""} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$repair_limits
 } else {

@@ -25,7 +25,7 @@ key_floorplan_lbc_top := $(call content_key,flow/floorplan.tcl $(FLOW_LIB) $(cal
 key_place_lbc_top := $(call content_key,flow/place.tcl flow/lbc_top/eco.tcl,$(key_floorplan_lbc_top))
 # Keys of the tree and routing stages; $(2) holds the keys of other inputs
 stage_keys = $(eval key_cts_$(1) := $(call content_key,flow/cts.tcl flow/hold.tcl $(wildcard flow/$(1)/cts.tcl) scripts/report_clocks.tcl,$(strip $(key_place_$(1)) $(2)))) \
-  $(eval key_grt_$(1) := $(call content_key,flow/grt.tcl $(wildcard flow/$(1)/route.tcl) scripts/report_clocks.tcl,$(key_cts_$(1)))) \
+  $(eval key_grt_$(1) := $(call content_key,flow/grt.tcl $(wildcard flow/$(1)/route.tcl flow/$(1)/grt_repair.tcl) scripts/report_clocks.tcl,$(key_cts_$(1)))) \
   $(eval key_route_$(1) := $(call content_key,flow/route.tcl scripts/report_clocks.tcl,$(key_grt_$(1))))
 $(call stage_keys,lbc_port,)
 key_views_route_lbc_port := $(call content_key,flow/views.tcl,$(key_route_lbc_port))
@@ -62,17 +62,23 @@ stage_reports = env $(call flow_env,$(1)) $(4) STAGE=$(2) PARASITICS=$(3) CORNER
 # Clock tree, then hold repair at each corner alone, in both modes, then
 # reports by corner
 # $(2) holds settings for every session, such as the partition's views.
-cts_command = sh -c '$(call openroad_command,$(1),$(2),cts) \
-  && $(call openroad_command,$(1),$(2) CORNER=ff INPUT=4_1_cts OUTPUT=4_2_hold,hold) \
-  && $(call openroad_command,$(1),$(2) CORNER=ss INPUT=4_2_hold OUTPUT=4_cts,hold) \
-  && $(call openroad_command,$(1),$(2) MODE=shift CORNER=ff INPUT=4_cts OUTPUT=4_cts,hold) \
-  && $(call openroad_command,$(1),$(2) MODE=shift CORNER=ss INPUT=4_cts OUTPUT=4_cts,hold) \
+# The top balances its tree on global-route parasitics, on which the
+# placement estimate's hold misses are not real, so it repairs hold only in
+# the global route stage.
+cts_command = sh -c '$(call openroad_command,$(1),$(2),cts) $(call cts_hold_$(1),$(2)) \
   && $(call stage_reports,$(1),4_cts,placement,$(2))'
+cts_hold_lbc_port = && $(call openroad_command,lbc_port,$(1) CORNER=ff INPUT=4_1_cts OUTPUT=4_2_hold,hold) \
+  && $(call openroad_command,lbc_port,$(1) CORNER=ss INPUT=4_2_hold OUTPUT=4_cts,hold) \
+  && $(call openroad_command,lbc_port,$(1) MODE=shift CORNER=ff INPUT=4_cts OUTPUT=4_cts,hold) \
+  && $(call openroad_command,lbc_port,$(1) MODE=shift CORNER=ss INPUT=4_cts OUTPUT=4_cts,hold)
+cts_hold_lbc_top = && cp $(BUILD)/lbc_top/4_1_cts.odb $(BUILD)/lbc_top/4_cts.odb
 grt_command = sh -c '$(call openroad_command,$(1),$(2),grt) $(call grt_hold_$(1),$(2)) && $(call stage_reports,$(1),5_1_grt,global_routing,$(2))'
-# The top repairs hold at global route too, a corner at a time, since its
-# clock nets lengthen most there.
-grt_hold_lbc_top = && $(call openroad_command,lbc_top,$(1) HOLD_CORNER=ff INPUT=5_1_grt,grt) \
-  && $(call openroad_command,lbc_top,$(1) HOLD_CORNER=ss INPUT=5_1_grt,grt)
+# The top repairs hold at global route, a corner and a mode at a time,
+# with the functional mode at FF, which has the most misses, last.
+grt_hold_lbc_top = && $(call openroad_command,lbc_top,$(1) HOLD_CORNER=ss INPUT=5_1_grt,grt) \
+  && $(call openroad_command,lbc_top,$(1) MODE=shift HOLD_CORNER=ss INPUT=5_1_grt,grt) \
+  && $(call openroad_command,lbc_top,$(1) MODE=shift HOLD_CORNER=ff INPUT=5_1_grt,grt) \
+  && $(call openroad_command,lbc_top,$(1) HOLD_CORNER=ff INPUT=5_1_grt,grt)
 route_command = sh -c '$(call openroad_command,$(1),$(2),route) && $(call stage_reports,$(1),5_route,extracted,$(2))'
 
 # The top's tree and routes see the routed partition's views.

@@ -8,21 +8,17 @@ foreach clock [get_clocks {clk_t2 clk_t4 clk_p2_*}] {
   delete_generated_clock $clock
 }
 
-# Size up the dividers' clock gates and fix them again side by side
+# Size up the dividers' clock gates and fix them again where they stood
 # A gate left free is moved, and may be cloned, by the tree builder, and
 # the registers behind a copy lose their divided clock.
 source $flow_dir/lib/pins.tcl
 set block_db [ord::get_db_block]
-lassign [[$block_db findInst u_divider_t2.u_gate.u_cell] getLocation] gate_x gate_y
-set gate_x [expr {$gate_x / 1000.0}]
-set gate_y [expr {$gate_y / 1000.0 + 0.1}]
 foreach divider {u_divider_t2 u_divider_t4} {
   set gate [$block_db findInst $divider.u_gate.u_cell]
+  lassign [$gate getLocation] gate_x gate_y
   $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
   $gate setPlacementStatus UNPLACED
-}
-foreach divider {u_divider_t2 u_divider_t4} {
-  set gate_x [place_fixed_cell $divider.u_gate.u_cell $gate_x $gate_y]
+  place_fixed_cell $divider.u_gate.u_cell [expr {$gate_x / 1000.0}] [expr {$gate_y / 1000.0 + 0.1}]
 }
 
 # Take the macros' clock pins off the net
@@ -46,13 +42,6 @@ foreach iterm [$clock_net getITerms] {
   $iterm disconnect
 }
 puts "Took [llength $sram_pins] SRAM and [llength $partition_pins] partition clock pins off the tree"
-
-# Build the register tree from the clock pin
-# Small clusters keep the leaves' wires short; with clusters of 30 over
-# 60 um the registers spread over 130 ps.
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30
 
 # Tree helpers
 proc new_clock_buffer {name master x y} {
@@ -116,6 +105,113 @@ proc buffer_loads {loads master prefix} {
   }
   return $buffer
 }
+
+proc branch_buffer {name master x y driver_net} {
+  set buffer [new_clock_buffer $name $master $x $y]
+  connect_pin $buffer A $driver_net
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $net setSigType CLOCK
+  connect_pin $buffer Y $net
+  return $net
+}
+
+# Split the register sinks between a north tree and a core tree
+# The sinks above partition 1 (the north band and the channel between ports
+# 0 and 1) lie 90 um from those of the core band, across two partitions. One
+# tree over both put its inner buffers in that channel, and the core band's
+# leaves then lay 100 um from them. A buffer beside the clock pin feeds a
+# root for each tree: the north root beside it, and the core band's hub at
+# the top of the band, through a trunk with a repeater in the channel between
+# ports 0 and 1, as the partitions' branch does. Clock gates hang ahead of
+# the trees, on the nets that feed their roots, so that delay buffers ahead
+# of each gate can bring its registers level with the rest.
+set port_x [expr {([[$clock_port getBBox] xMin] + [[$clock_port getBBox] xMax]) / 2000.0}]
+set port_y [expr {[[$clock_port getBBox] yMin] / 1000.0}]
+set north_box [[$block_db findInst u_port0] getBBox]
+set upper_box [[$block_db findInst u_port1] getBBox]
+set lower_box [[$block_db findInst u_port2] getBBox]
+set north_limit [expr {[$upper_box yMax] / 1000.0}]
+set channel_y [expr {([$north_box yMin] + [$upper_box yMax]) / 2000.0}]
+set hub_y [expr {[$upper_box yMin] / 1000.0 - 1.5}]
+set foot_y [expr {[$lower_box yMax] / 1000.0 + 1.5}]
+set register_trunk_x [expr {$port_x + 2.0}]
+
+proc pin_y {iterm} {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  return [expr {$pin_y / 1000.0}]
+}
+
+proc is_clock_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+set clock_loads [$clock_net getITerms]
+set input_net [branch_buffer clk_core_input BUFx4_ASAP7_75t_L $register_trunk_x [expr {$port_y - 3.0}] $clock_net]
+set north_net [branch_buffer clk_north_root BUFx12_ASAP7_75t_L [expr {$register_trunk_x + 2.0}] [expr {$port_y - 6.0}] $input_net]
+set trunk_net [branch_buffer clk_core_trunk BUFx12_ASAP7_75t_L $register_trunk_x [expr {$port_y - 6.0}] $input_net]
+set trunk_channel_net [branch_buffer clk_core_channel BUFx12_ASAP7_75t_L $register_trunk_x $channel_y $trunk_net]
+set hub_net [branch_buffer clk_core_hub BUFx24_ASAP7_75t_L $register_trunk_x $hub_y $trunk_channel_net]
+set counts [dict create north 0 core 0 north_gates 0 core_gates 0]
+foreach iterm $clock_loads {
+  set north [expr {[pin_y $iterm] > $north_limit}]
+  set gate [is_clock_gate [$iterm getInst]]
+  $iterm disconnect
+  if {$gate} {
+    $iterm connect [expr {$north ? $input_net : $trunk_channel_net}]
+    dict incr counts [expr {$north ? "north_gates" : "core_gates"}]
+  } else {
+    $iterm connect [expr {$north ? $north_net : $hub_net}]
+    dict incr counts [expr {$north ? "north" : "core"}]
+  }
+}
+puts "Register sinks: $counts"
+
+# Split clk_t4 the same way
+# Its gate stands in the core band. A buffer beside it drives the north
+# part through a repeater in the channel between ports 0 and 1, which roots
+# that part's tree; driven from the gate itself, that 50 um wire had a
+# 180 ps slew.
+set t4_net [[[$block_db findInst u_divider_t4.u_gate.u_cell] findITerm GCLK] getNet]
+set t4_north {}
+set t4_core {}
+foreach iterm [$t4_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  if {[pin_y $iterm] > $north_limit} {
+    lappend t4_north $iterm
+  } else {
+    lappend t4_core $iterm
+  }
+}
+set t4_core_buffer [buffer_loads $t4_core BUFx12_ASAP7_75t_L clk_t4_core]
+set t4_north_buffer [buffer_loads $t4_north BUFx12_ASAP7_75t_L clk_t4_north]
+lassign [$t4_north_buffer getLocation] t4_north_x
+$t4_north_buffer setLocation $t4_north_x [expr {int($channel_y * 1000)}]
+set t4_repeater [buffer_loads [list [$t4_north_buffer findITerm A]] BUFx12_ASAP7_75t_L clk_t4_north_feed]
+lassign [[$block_db findInst u_divider_t4.u_gate.u_cell] getLocation] t4_gate_x t4_gate_y
+$t4_repeater setLocation $t4_gate_x [expr {$t4_gate_y + 270}]
+puts "clk_t4 sinks: [llength $t4_north] north, [llength $t4_core] core"
+
+# Build a tree on each root and on each clock gate's output
+set tree_nets [list [$north_net getName] [$hub_net getName] \
+  [[[$t4_core_buffer findITerm Y] getNet] getName] [[[$t4_north_buffer findITerm Y] getNet] getName]]
+foreach inst [$block_db getInsts] {
+  if {[is_clock_gate $inst] && [$inst getName] ne "u_divider_t4.u_gate.u_cell"} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      lappend tree_nets [$net getName]
+    }
+  }
+}
+puts "Tree nets: $tree_nets"
+detailed_placement
+estimate_parasitics -placement
+# Small clusters keep the leaves' wires short; with clusters of 30 over
+# 60 um the registers spread over 130 ps.
+clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30
 
 # Hang each SRAM clock pin on the nearest free leaf
 # A leaf is a tree buffer that drives register clock pins directly.
@@ -188,26 +284,10 @@ dict for {macro pins} $by_macro {
 # core band. The hub drives a leaf buffer in front of each partition's clock
 # pin within 60 um of it, and a repeater at the foot of the band for the rest.
 # Every wire of the branch stays under 60 um.
-set port_x [expr {([[$clock_port getBBox] xMin] + [[$clock_port getBBox] xMax]) / 2000.0}]
-set port_y [expr {[[$clock_port getBBox] yMin] / 1000.0}]
 set trunk_x [expr {$port_x - 2.0}]
-set north_box [[$block_db findInst u_port0] getBBox]
-set upper_box [[$block_db findInst u_port1] getBBox]
-set lower_box [[$block_db findInst u_port2] getBBox]
-set channel_y [expr {([$north_box yMin] + [$upper_box yMax]) / 2000.0}]
-set hub_y [expr {[$upper_box yMin] / 1000.0 - 1.5}]
-set foot_y [expr {[$lower_box yMax] / 1000.0 + 1.5}]
-proc branch_buffer {name master x y driver_net} {
-  set buffer [new_clock_buffer $name $master $x $y]
-  connect_pin $buffer A $driver_net
-  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
-  $net setSigType CLOCK
-  connect_pin $buffer Y $net
-  return $net
-}
 set root_net [branch_buffer clk_partitions_root BUFx12_ASAP7_75t_L $trunk_x [expr {$port_y - 3.0}] $clock_net]
 set channel_net [branch_buffer clk_partitions_channel BUFx12_ASAP7_75t_L $trunk_x $channel_y $root_net]
-set hub_net [branch_buffer clk_partitions_hub BUFx24_ASAP7_75t_L $trunk_x $hub_y $channel_net]
+set partition_hub_net [branch_buffer clk_partitions_hub BUFx24_ASAP7_75t_L $trunk_x $hub_y $channel_net]
 set foot_net ""
 foreach iterm $partition_pins {
   set inst [$iterm getInst]
@@ -218,10 +298,10 @@ foreach iterm $partition_pins {
   set box [$inst getBBox]
   set outside [expr {$pin_y * 1000 > ([$box yMin] + [$box yMax]) / 2 ? 1.5 : -2.0}]
   if {abs($pin_y - $hub_y) <= 60.0} {
-    set driver_net $hub_net
+    set driver_net $partition_hub_net
   } else {
     if {$foot_net eq ""} {
-      set foot_net [branch_buffer clk_partitions_foot BUFx12_ASAP7_75t_L $trunk_x $foot_y $hub_net]
+      set foot_net [branch_buffer clk_partitions_foot BUFx12_ASAP7_75t_L $trunk_x $foot_y $partition_hub_net]
     }
     set driver_net $foot_net
   }
@@ -229,15 +309,37 @@ foreach iterm $partition_pins {
   $iterm connect $leaf_net
 }
 
-# Buffer the register trees' roots
-# The port's driver is a small buffer, which the trees' large root buffers
-# would load. The partitions' root stays on the port, ahead of this buffer.
-set root_loads [lsearch -all -inline -not -exact [$clock_net getITerms] [[$block_db findInst clk_partitions_root] findITerm A]]
-set input_buffer [buffer_loads $root_loads BUFx4_ASAP7_75t_L clk_core_input]
-set register_loads [lsearch -all -inline -not -exact [[[$input_buffer findITerm Y] getNet] getITerms] [$input_buffer findITerm Y]]
 repair_clock_nets
 detailed_placement
-estimate_parasitics -placement
+
+# Route the hand-built branches at double width and spacing
+# Their wires run 45 to 100 um, across partitions; the wider rule halves
+# their resistance, and with it the delay that a detour adds.
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+foreach net [$block_db getNets] {
+  set driver [driver_inst $net]
+  if {$driver ne "" && [regexp {^clk_(core_input|core_trunk|core_channel|partitions_root|partitions_channel|partitions_hub|partitions_foot|t4_north_feed)$} [$driver getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+}
+
+# Balance on global-route parasitics
+# The trunks and the upper levels of the core band's tree run 50 to 70 um,
+# and on global routing their delay grew by 60 ps over the placement
+# estimate, against 8 ps for the north tree's. Every round below reads
+# global-route parasitics and routes its new buffers incrementally, with the
+# global route stage's layers and capacities.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+source $flow_dir/lbc_top/route.tcl
+global_route -allow_congestion
+estimate_parasitics -global_routing
+global_route -start_incremental
+proc refresh {} {
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
 
 # Arrival helpers
 # The partition's registers sit behind its clock pin by the view's insertion
@@ -310,32 +412,10 @@ for {set round 0} {$round < 12} {incr round} {
   if {!$moved} {
     break
   }
-  detailed_placement
-  estimate_parasitics -placement
+  refresh
 }
 
-# Balance the partitions' registers with the top's
-# The later side is the target; the earlier one gets buffers in series
-# ahead of its root until the means lie within half a buffer's delay.
-set insertion [view_insertion [string map {CORNER SS} [lindex $macro_libs end]]]
-for {set round 0} {$round < 24} {incr round} {
-  set registers [mean_arrival [register_clock_pins]]
-  set partitions [partition_arrival $insertion]
-  set gap [expr {$partitions - $registers}]
-  puts [format "Balance round %d: top registers %.1f ps, partition registers %.1f ps, gap %.1f ps" $round $registers $partitions $gap]
-  if {abs($gap) < 13.0} {
-    break
-  }
-  if {$gap > 0} {
-    buffer_loads $register_loads BUFx4_ASAP7_75t_L clk_registers_delay
-  } else {
-    buffer_loads [list [[$block_db findInst clk_partitions_root] findITerm A]] BUFx4_ASAP7_75t_L clk_partitions_delay
-  }
-  detailed_placement
-  estimate_parasitics -placement
-}
-
-# Clock pins below a tree pin, through buffers
+# Register and SRAM clock pins below a tree pin, through buffers
 proc tree_sinks {driver_pin} {
   set sinks {}
   set net [get_nets -quiet -of_objects $driver_pin]
@@ -346,30 +426,109 @@ proc tree_sinks {driver_pin} {
     set cell [get_cells -of_objects $load]
     if {[string match BUF* [get_property $cell ref_name]]} {
       lappend sinks {*}[tree_sinks [get_pins -of_objects $cell -filter "direction == output"]]
-    } elseif {![string match u_port* [get_full_name $load]]} {
+    } elseif {![string match u_port* [get_full_name $load]] && ![string match ICG* [get_property $cell ref_name]]} {
       lappend sinks $load
     }
   }
   return $sinks
 }
 
-# Bring the divided clocks level with the partitions' registers
-# The builder balances the dividers' gates against the free tree coarsely,
-# and their registers came out about 30 ps early. Each gate gets buffers
-# ahead of its clock pin until its registers' mean lies within half a
-# buffer's delay of the target.
-set target [partition_arrival $insertion]
-foreach gate_name {u_divider_t2.u_gate.u_cell u_divider_t4.u_gate.u_cell} {
-  set gate [$block_db findInst $gate_name]
-  for {set round 0} {$round < 6} {incr round} {
-    set mean [mean_arrival [tree_sinks [get_pins $gate_name/GCLK]]]
-    puts [format "Gate %s round %d: registers %.1f ps, target %.1f ps" $gate_name $round $mean $target]
-    if {$target - $mean < 13.0} {
+# Balance two branches
+# The earlier one gets buffers ahead of its root until the means of their
+# registers lie within half a buffer's delay.
+proc balance_branches {early_name late_name} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < 8} {incr round} {
+    set means [dict create]
+    foreach name [list $early_name $late_name] {
+      dict set means $name [mean_arrival [tree_sinks [get_pins $name/Y]]]
+    }
+    puts [format "Branch round %d: %s %.1f ps, %s %.1f ps" $round \
+      $early_name [dict get $means $early_name] $late_name [dict get $means $late_name]]
+    set gap [expr {[dict get $means $late_name] - [dict get $means $early_name]}]
+    if {abs($gap) < 13.0} {
       break
     }
-    buffer_loads [list [$gate findITerm CLK]] BUFx4_ASAP7_75t_L clk_[lindex [split $gate_name .] 0]_delay
-    detailed_placement
-    estimate_parasitics -placement
+    set name [expr {$gap > 0 ? $early_name : $late_name}]
+    buffer_loads [list [[$block findInst $name] findITerm A]] BUFx4_ASAP7_75t_L ${name}_delay
+    refresh
+  }
+}
+
+# Bring the north tree level with the core tree, and the two halves of
+# clk_t4's tree level with each other
+balance_branches clk_north_root clk_core_trunk
+balance_branches clk_t4_north clk_t4_core
+
+# Level the gates, the free trees and the partitions
+# The gates hang ahead of the trees' roots, so their registers mostly come
+# early. Where a gate's registers come late, both free trees first get
+# buffers ahead of their roots, until none is more than 8 ps later than
+# they are. The free trees are then brought level with the partitions'
+# registers by buffers ahead of the whole register side (its gates too) or
+# of the partitions' branch, and each gate gets buffers ahead of its clock
+# pin until its registers' mean lies no more than 8 ps ahead of the
+# partitions' registers. The rx and tx budgets refer to clk_t2's registers
+# and those of the evt_ pins to clk_t4's, and a gate's registers that come
+# early miss hold at the partitions' inputs at FF, so a gate's registers
+# rather come late than early.
+proc gate_sinks {} {
+  set gates [dict create]
+  foreach gate [[ord::get_db_block] getInsts] {
+    if {[is_clock_gate $gate]} {
+      set sinks [tree_sinks [get_pins [$gate getName]/GCLK]]
+      if {[llength $sinks]} {
+        dict set gates [$gate getName] $sinks
+      }
+    }
+  }
+  return $gates
+}
+proc free_mean {} {
+  return [mean_arrival [concat [tree_sinks [get_pins clk_north_root/Y]] [tree_sinks [get_pins clk_core_trunk/Y]]]]
+}
+for {set round 0} {$round < 8} {incr round} {
+  set latest 0.0
+  dict for {gate_name sinks} [gate_sinks] {
+    set latest [expr {max($latest, [mean_arrival $sinks])}]
+  }
+  set free [free_mean]
+  puts [format "Free round %d: free trees %.1f ps, latest gate %.1f ps" $round $free $latest]
+  if {$latest - $free <= 8.0} {
+    break
+  }
+  foreach root {clk_north_root clk_core_hub} {
+    buffer_loads [list [[$block_db findInst $root] findITerm A]] BUFx4_ASAP7_75t_L ${root}_delay
+  }
+  refresh
+}
+set insertion [view_insertion [string map {CORNER SS} [lindex $macro_libs end]]]
+for {set round 0} {$round < 24} {incr round} {
+  set registers [free_mean]
+  set partitions [partition_arrival $insertion]
+  set gap [expr {$partitions - $registers}]
+  puts [format "Balance round %d: free trees %.1f ps, partition registers %.1f ps, gap %.1f ps" $round $registers $partitions $gap]
+  if {abs($gap) < 13.0} {
+    break
+  }
+  if {$gap > 0} {
+    buffer_loads [list [[$block_db findInst clk_core_input] findITerm A]] BUFx4_ASAP7_75t_L clk_registers_delay
+  } else {
+    buffer_loads [list [[$block_db findInst clk_partitions_root] findITerm A]] BUFx4_ASAP7_75t_L clk_partitions_delay
+  }
+  refresh
+}
+set target [partition_arrival $insertion]
+foreach gate_name [dict keys [gate_sinks]] {
+  set gate [$block_db findInst $gate_name]
+  for {set round 0} {$round < 16} {incr round} {
+    set mean [mean_arrival [tree_sinks [get_pins $gate_name/GCLK]]]
+    puts [format "Gate %s round %d: registers %.1f ps, partition registers %.1f ps" $gate_name $round $mean $target]
+    if {$target - $mean <= 8.0} {
+      break
+    }
+    buffer_loads [list [$gate findITerm CLK]] BUFx4_ASAP7_75t_L clk_gate_delay
+    refresh
   }
 }
 
@@ -408,8 +567,7 @@ for {set round 0} {$round < 3} {incr round} {
   if {!$moved} {
     break
   }
-  detailed_placement
-  estimate_parasitics -placement
+  refresh
 }
 
 # Hold back single early registers
@@ -427,6 +585,26 @@ for {set round 0} {$round < 3} {incr round} {
   if {!$moved} {
     break
   }
-  detailed_placement
-  estimate_parasitics -placement
+  refresh
 }
+
+# Fix the tree in place
+# Later repairs legalize around its cells instead of moving them, so that
+# the incremental routes of those repairs leave the clock nets as they are.
+set fixed 0
+foreach inst [$block_db getInsts] {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm GCLK]
+  }
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && ([[$output getNet] getSigType] eq "CLOCK" || [is_clock_gate $inst])} {
+    $inst setPlacementStatus FIRM
+    incr fixed
+  }
+}
+puts "Fixed $fixed clock tree cells in place"
+
+# Close the incremental route; the stage goes on with placement estimates.
+global_route -end_incremental -allow_congestion
+estimate_parasitics -placement
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer

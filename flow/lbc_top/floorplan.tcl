@@ -29,19 +29,27 @@ foreach {north south} {0 1 2 3} {
 }
 
 # Place the SRAM row along the middle of the core band
-# A 64x64 macro is 5.6 um shorter and is centred on the row.
-set row_pitch [expr {[llength $macro_order] * ($macro_channel + 8.36)}]
-set row_x [expr {round(($die_width - $row_pitch) / 2 / 0.054) * 0.054}]
+# The row spans the core, with a pin channel west of every macro. Each macro
+# sits on the top's M4 track grid in y (its pins lie 0.012 um plus a multiple
+# of 0.048 um above its origin, as do the top's tracks) and on a 0.144 um grid
+# in x, which holds M3 and M5 tracks at the same offset from every macro's
+# pins. A 64x64 macro is 5.6 um shorter and is centred on the row.
+set macro_width 8.36
+set macro_channel [expr {$macro_pitch - $macro_width}]
+set row_x [expr {ceil(($core_margin + $macro_channel) / 0.144 - 1e-6) * 0.144}]
 set row_middle [expr {([lindex $core_band 0] + [lindex $core_band 1]) / 2}]
 set slot 0
 foreach name $macro_order {
   set macro [$block_db findInst $name]
   set height [expr {[[$macro getMaster] getHeight] / 1000.0}]
-  set x [expr {$row_x + $slot * ($macro_channel + 8.36) + $macro_channel}]
-  set y [expr {round(($row_middle - $height / 2) / 0.27) * 0.27}]
+  set x [expr {round(($row_x + $slot * $macro_pitch) / 0.144) * 0.144}]
+  set y [expr {round(($row_middle - $height / 2) / 0.048) * 0.048}]
   place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
   $macro setPlacementStatus FIRM
   incr slot
+}
+if {[[[$block_db findInst [lindex $macro_order end]] getBBox] xMax] > ($die_width - $core_margin - $macro_halo) * 1000} {
+  utl::error FLW 701 "The SRAM row does not fit in the core."
 }
 
 # Block placement around the SRAMs
@@ -83,8 +91,15 @@ foreach port {0 1 2 3} {
 }
 
 # Place the event record pins on the east edge beside the FIFO
+# The row reaches the core's east edge, so the pins sit above and below the
+# last macro, half on each side.
 set evt_slots [concat [port_bits {evt_valid evt_ready}] [port_bits {evt_data[*]}]]
-place_edge_pins $evt_slots east $edge_pin_layer [expr {[lindex $core_band 0] + 1}] [expr {[lindex $core_band 1] - 1}]
+set last_box [[$block_db findInst [lindex $macro_order end]] getBBox]
+set half [expr {[llength $evt_slots] / 2}]
+place_edge_pins [lrange $evt_slots 0 [expr {$half - 1}]] east $edge_pin_layer \
+  [expr {[lindex $core_band 0] + 1}] [expr {[$last_box yMin] / 1000.0 - $macro_halo - 0.5}]
+place_edge_pins [lrange $evt_slots $half end] east $edge_pin_layer \
+  [expr {[$last_box yMax] / 1000.0 + $macro_halo + 0.5}] [expr {[lindex $core_band 1] - 1}]
 
 # Place the clock pin at the middle of the north edge
 place_north_pin clk_core $north_pin_layer [expr {$die_width / 2}]

@@ -34,13 +34,16 @@ set core_band {85.59 140.13}
 
 # Macro row along the middle of the core band, west to east
 # Every macro has its pins on its west edge, with a channel on that side.
+# The pitch, 113 times 0.144 um, leaves a slice of rows 5.9 um wide between
+# two macros' halos, wider than the M5 straps' pitch of 5.4 um, so that every
+# slice holds a VDD and a VSS strap.
 set macro_order {
   u_engine.u_symbol0.u_macro u_engine.u_symbol1.u_macro u_engine.u_symbol2.u_macro u_engine.u_symbol3.u_macro
   u_engine.u_flow0.u_macro u_engine.u_flow1.u_macro
   u_engine.u_symbol4.u_macro u_engine.u_symbol5.u_macro u_engine.u_symbol6.u_macro u_engine.u_symbol7.u_macro
   u_event_fifo.u_fifo_high.u_macro u_event_fifo.u_fifo_low.u_macro
 }
-set macro_channel 5.0
+set macro_pitch 16.272
 set macro_halo 1.0
 
 # Routing
