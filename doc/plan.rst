@@ -16,6 +16,10 @@ Ports, registers and bit formats are given in Gilgit-LBC interface. What you
 connect at each edge of the block is summarized in Gilgit-LBC integration
 notes.
 
+The RTL is frozen at commit e1c98ed: both levels are built from it to GDS
+(runs route2 and route-top2), and a later change to it is an engineering
+change of its own, with its bench runs and sign-off run.
+
 Message parsing
 ---------------
 
@@ -733,15 +737,18 @@ clock pins are taken off the net first. The registers above partition 1 (the
 north band and the channel between ports 0 and 1) and those of the core band
 lie 90 um apart, across two partitions, and one tree over both put its inner
 buffers in that channel, 100 um from the core band's leaves. So the input
-buffer beside the pin drives two roots: a north root beside it, and a hub at
-the top of the core band through a trunk with a repeater in the channel
-between ports 0 and 1, like the partitions' branch. The tree builder then
-builds one tree on each root. The clock gates hang ahead of the trees: those
+buffer beside the pin drives two roots: a north root beside it, and a hub in
+the core band through a trunk with a repeater in the channel between ports 0
+and 1, like the partitions' branch. The tree builder then builds one tree on
+each root, and moves each root to the middle of its registers (the hub to
+the middle of the core band). The clock gates hang ahead of the trees: those
 of the north band (clk_t2's divider gate and the register file's two capture
 gates) on the input buffer's net, clk_t4's divider gate on the trunk's
 repeater. Each gate's output gets a tree of its own. clk_t4's registers lie in
 both bands, so a buffer beside its gate drives the core band's part, and a
-second one drives a repeater in the channel that roots the north part. Each
+second one drives the root of the north part, which the tree builder moves
+into the north band. The hand-built trunks are routed at double width and
+spacing. Each
 SRAM then gets a buffer of its own, driven from the net of the tree leaf
 nearest to it, because its clock pins are too heavy for a leaf that already
 drives 20 registers.
@@ -796,8 +803,10 @@ Level                         Estimate  First synthesis Placed (placement1)
 Block                         115,000   about 93,300    about 98,200
 ============================= ========= =============== =====================
 
-Placed figures come from placement run placement1 in Runs. Clock tree
-synthesis and hold repair will add to them.
+Placed figures come from placement run placement1 in Runs. Clock trees,
+hold repair and the ECO rounds brought the final databases to 25,774 cells
+for each partition (route2) and 14,744 for the top's own cells
+(route-top2), 117,840 for the block.
 
 Partition strip
 ~~~~~~~~~~~~~~~

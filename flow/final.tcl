@@ -10,7 +10,8 @@ set_thread_count $::env(THREADS)
 
 # Read the routed level
 read_kit $vts {ss} $macro_lefs $macro_libs
-read_db $out/5_route.odb
+# ROUTED names the routed database when a level has ECO rounds after routing.
+read_db $out/[expr {[info exists ::env(ROUTED)] ? $::env(ROUTED) : "5_route"}].odb
 
 # Refill the rows with plain fill
 # Decap cells carry M1 shapes that were placed after the router had

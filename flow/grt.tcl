@@ -26,12 +26,14 @@ set_kit_rc
 # Set layers and capacity
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+# A level's own settings may add router options.
+set grt_options {}
 if {[file exists $flow_dir/$block/route.tcl]} {
   source $flow_dir/$block/route.tcl
 }
 
 # Route, stopping on any overflow
-global_route -verbose -congestion_report_file $out/reports/5_1_grt.congestion.rpt
+global_route -verbose -congestion_report_file $out/reports/5_1_grt.congestion.rpt {*}$grt_options
 
 # Repair setup, or hold in a round of its own, on global routing parasitics
 # The utilization cap counts macros, so only a level without them has one.

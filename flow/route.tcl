@@ -14,7 +14,9 @@ read_db $out/5_1_grt.odb
 
 # Route on the level's own layers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-detailed_route -output_drc $out/reports/5_route.drc.rpt -save_guide_updates -verbose 1
+# A level may cap the router's iterations; it then writes what it has.
+set route_limit [expr {[info exists ::env(ROUTE_ITERATIONS)] ? [list -droute_end_iter $::env(ROUTE_ITERATIONS)] : {}}]
+detailed_route -output_drc $out/reports/5_route.drc.rpt -save_guide_updates -verbose 1 {*}$route_limit
 
 write_db $out/5_2_route.odb
 

@@ -79,7 +79,12 @@ grt_hold_lbc_top = && $(call openroad_command,lbc_top,$(1) HOLD_CORNER=ss INPUT=
   && $(call openroad_command,lbc_top,$(1) MODE=shift HOLD_CORNER=ss INPUT=5_1_grt,grt) \
   && $(call openroad_command,lbc_top,$(1) MODE=shift HOLD_CORNER=ff INPUT=5_1_grt,grt) \
   && $(call openroad_command,lbc_top,$(1) HOLD_CORNER=ff INPUT=5_1_grt,grt)
-route_command = sh -c '$(call openroad_command,$(1),$(2),route) && $(call stage_reports,$(1),5_route,extracted,$(2))'
+route_command = sh -c '$(call openroad_command,$(1),$(2) $(route_env_$(1)),route) && $(call stage_reports,$(1),5_route,extracted,$(2))'
+# The top's router stops after 20 iterations: in the first routing of the
+# SRAM-aligned floorplan its count fell to about 65 by the tenth and then
+# moved between 63 and 110 up to the 26th. What remains goes to the ECO
+# rounds and the record.
+route_env_lbc_top := ROUTE_ITERATIONS=20
 
 # The top's tree and routes see the routed partition's views.
 stage_env_lbc_port :=
@@ -103,6 +108,15 @@ endef
 $(eval $(call route_stages,lbc_port,))
 $(eval $(call flow_stage,lbc_port,views_route,5_route/lbc_port_FF.lib,$(stamp_route_lbc_port),$(call views_command,lbc_port,SOURCE=5_route)))
 $(eval $(call route_stages,lbc_top,$(stamp_views_route_lbc_port)))
+
+# ECO rounds on the routed top, each on the routed level's extracted
+# parasitics at one corner: setup with slew and capacitance at SS, then hold
+# at FF, which routes the level again in detail
+key_eco_lbc_top := $(call content_key,flow/eco.tcl scripts/report_clocks.tcl,$(key_route_lbc_top))
+eco_command = sh -c '$(call openroad_command,$(1),$(2) CORNER=ss REPAIR=setup INPUT=5_route SPEF=5_route_ss.spef OUTPUT=5_eco ROUTE=0,eco) \
+  && $(call openroad_command,$(1),$(2) $(route_env_$(1)) CORNER=ff REPAIR=hold INPUT=5_eco SPEF=5_route_ff.spef OUTPUT=5_eco ROUTE=1,eco) \
+  && $(call stage_reports,$(1),5_eco,extracted,$(2))'
+$(eval $(call flow_stage,lbc_top,eco,5_eco.odb,$(stamp_route_lbc_top),$(call eco_command,lbc_top,$(stage_env_lbc_top))))
 
 # Layout pictures of the placed levels
 define flow_image

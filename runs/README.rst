@@ -23,6 +23,10 @@ cts-top2   lbc_top      clock tree 737705f   +2.5   0      -44.8     --    --   
 route2     lbc_port     signed off 737705f   +155.9 0      +0.6      0     0          4,191 (61.8% of core)
 route-top1 lbc_top      clock tree see rec.  -21.0  -163.7 +10.0     --    --         2,048 own cells, 16 macros
 route-top1 lbc_top      global rt  see rec.  -425.1 -12237 -99.9     --    0          after hold repair
+route-top2 lbc_top      global rt  see rec.  -110.7 -3407  +10.0     --    0          after hold repair
+route-top2 lbc_top      routed     see rec.  -73.9  -1523  +1.2      116   0          router's own count
+route-top2 lbc_top      ECO        see rec.  -17.6  -168.9 +2.8      0     --         router's own count
+route-top2 lbc_top      sign-off   see rec.  -17.6  -168.9 -36.6     75    --         1,961 own cells, 16 macros
 ========== ============ ========== ========= ====== ====== ========= ===== ========== ===============================
 
 Runs marked f756834 were made with the scripts of that commit before it was
@@ -33,7 +37,10 @@ record describes.
 route2's figures are the sign-off command's, from its own extraction, with the
 worst hold over both modes (shift mode at FF). The other rows are the flow's
 own reports. route-top1 did not route; its record gives the causes.
+route-top2's sign-off row is the sign-off command's, with the partitions as
+their timing views: hold is the worst over both modes (shift mode at FF),
+and DRC counts the deck's markers on the GDS.
 
 Records: placement1.rst, grt-trial1.rst, grt-top2.rst, cts-route1.rst,
-cts-top1.rst, cts-top2.rst, route2.rst, route-top1.rst. Sign-off figures of
+cts-top1.rst, cts-top2.rst, route2.rst, route-top1.rst, route-top2.rst. Sign-off figures of
 each recorded whole run are in signoff.csv.

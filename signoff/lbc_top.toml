@@ -40,6 +40,33 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched in the layout; the RTL carries the scan ports with outputs tied low"
 
+# AXI responses are OKAY (00) or SLVERR (10), so bit 0 is always low
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY or SLVERR (Gilgit-LBC interface, register map), so bit 0 of each response is always 0"
+
+# every register is a whole 32-bit word
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every register is 32 bits wide, so the byte offset within a word is not decoded (Gilgit-LBC interface, register map)"
+
+# the two asynchronous resets and their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync_core.stages"]
+modes = ["func"]
+reason = "rst_n is asynchronous; both its edges pass the two-flop synchronizer on clk_core (specification, Resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_axi_n"]
+to = ["u_reset_sync_axi.stages"]
+modes = ["func"]
+reason = "rst_axi_n is asynchronous; both its edges pass the two-flop synchronizer on clk_t2 (specification, Resets)"
+
 # drivers and loads of every port; the named budgets are in the limits
 [[timing.port]]
 name = "*"

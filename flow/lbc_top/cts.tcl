@@ -330,8 +330,9 @@ foreach net [$block_db getNets] {
 # global-route parasitics and routes its new buffers incrementally, with the
 # global route stage's layers and capacities.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set grt_options {}
 source $flow_dir/lbc_top/route.tcl
-global_route -allow_congestion
+global_route -allow_congestion {*}$grt_options
 estimate_parasitics -global_routing
 global_route -start_incremental
 proc refresh {} {

@@ -10,72 +10,81 @@ records into a FIFO of two more. Every word leaves the block 11 clk_p2 cycles
 after it enters, and the end-of-packet word carries the frame's verdict. The
 block is built on ASAP7 for 1.125 GHz at the SS corner (0.63 V, 100 C).
 
-![lbc_top after its clock tree and global route, run route-top1](runs/images/lbc_top_grt3.png)
+![lbc_top routed, after its ECO rounds, run route-top2](runs/images/lbc_top_final.png)
 
-The design is **not signed off**. The port partition (`lbc_port`) is routed
-to GDS and passes a whole run of the sign-off command in both modes (SIGNOFF
-PASS, run route2). The top level (`lbc_top`) is placed with its clock tree and
-routes globally with no overflow, but its detailed routing stops in the SRAM
-pin channels and its timing does not close (run route-top1), so it has no GDS
-and no whole sign-off run that reaches its layout.
+The design is **not signed off**. Both levels are routed to GDS. The port
+partition (`lbc_port`) passes a whole run of the sign-off command in both
+modes (SIGNOFF PASS, run route2, again in the whole `make signoff` of
+route-top2). The top level (`lbc_top`) is routed with the router's 0
+violations, and its whole sign-off run ends in SIGNOFF OPEN: 22 checks pass
+and 7 are open (macros, routing, ir, drc, lvs, slack, electrical). It misses
+setup by 17.6 ps at SS (an estimate), some shift-mode hold, the slew limit on
+7 pins, the IR drop budget at the SRAMs, and has DRC and LVS errors in the
+partitions' edge bands and 2 nets on M8 (run route-top2). signoff/pending
+lists each with its figure.
 
 ## Targets
 
 Figures come from the runs named; runs/README.rst gives each run's commit
-(737705f for route2 and the tree of route-top1) and runs/signoff.csv the
-recorded sign-off figures. The testbench figures are from the sign-off run of
-route2. Slack is worst over the level's clocks and modes, in ps. Figures that
-rest on the SRAM macros' typical-only view are estimates.
+(737705f for route2; route-top2 is recorded at the commit that adds its
+record) and runs/signoff.csv the recorded sign-off figures of both levels.
+Slack is worst over the level's clocks and modes, in ps. Figures that rest on
+the SRAM macros' typical-only view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput per port | at least 500 messages per 1,000 clk_p2 cycles | 500 | route2 (bench `workload`) |
-| Latency west to east | at most 12 clk_p2 cycles, the same for every word | 11 on each port, spread 0 | route2 (bench `workload`); scripts/latency_report.py on the bench's log |
+| Throughput per port | at least 500 messages per 1,000 clk_p2 cycles | 500 | route2, route-top2 (bench `workload`) |
+| Latency west to east | at most 12 clk_p2 cycles, the same for every word | 11 on each port, spread 0 (RTL and final netlists) | route-top2 (`make signoff`, latency report) |
 | Setup at SS, lbc_port | no negative slack | +155.9 (func), +6,432 (shift) | route2, sign-off |
 | Hold at SS and FF, lbc_port | no negative slack | +22.8 at SS, +2.2 at FF (func); +0.6 at FF (shift) | route2, sign-off |
-| Setup at SS, lbc_top | no negative slack | -21.0 after the tree; -425.1 at global route after hold repair (estimates) | route-top1 |
-| Hold at SS and FF, lbc_top | no negative slack | +10.0 at FF after the tree; -99.9 at FF at global route (estimates) | route-top1 |
-| Clock skew per clock | at most 100 ps across all partitions | lbc_port 42.3 (sign-off); top's clk_core registers 96.8 at SS and 84.7 at FF after the tree, flat figure not measured | route2, route-top1 |
-| Insertion delay | 595 ps clk_core, 714 ps divided | lbc_port 305 (sign-off); top's registers 586 at SS, partitions' registers about 540 at SS (pin plus view) | route2, route-top1 |
-| Crossing arrival at 2:1 and 4:1 paths | within 50 ps at SS and FF | lbc_port within 23.2 at SS (flow report); top up to 85 ps in the trials, not measured flat | route2, cts-top2 |
-| SLVT share | at most 32% of cells | 0% (SLVT not used) | route2 |
-| Static IR drop | 3% per rail, shared 1.0% partition and 2.0% top | lbc_port 0.38% (9.71 mW); top not measured | route2 |
-| Size | about 115,000 cells planned | lbc_port 25,774 routed; top 15,949 own cells after the tree; about 119,000 in all | route2, route-top1 |
-| Routing | no overflow, no DRC | lbc_port 0 DRC, 0 router violations; top 0 overflow at global route, detailed route stops on 31 nets | route2, route-top1 |
+| Setup at SS, lbc_top | no negative slack | -17.6 on 19 endpoints (sign-off, partitions as views); -101.8 on 28 endpoints flat (estimates) | route-top2 |
+| Hold at SS and FF, lbc_top | no negative slack | func met; shift -61.5 at SS and -36.6 at FF from rst_axi_n (sign-off); flat shift -33.2 at SS (estimates) | route-top2 |
+| Clock skew per clock | at most 100 ps across all partitions | flat, at SS: clk_core 77.0, clk_p2 53.0, clk_t2 4.0, clk_t4 13.5 | route-top2 (flat clock report) |
+| Insertion delay | 595 ps clk_core, 714 ps divided | flat, at SS: clk_core 493.5, clk_p2 505.5, clk_t2 451.0, clk_t4 435.0 | route-top2 (flat clock report) |
+| Crossing arrival at 2:1 and 4:1 paths | within 50 ps at SS and FF | all within 29 ps, except clk_t2 to the clk_core clock gates of the register file: 95.2 at SS, 54.0 at FF | route-top2 (flat clock report) |
+| SLVT share | at most 32% of cells | 0% (SLVT not used) | route-top2 (own check) |
+| Static IR drop | 3% per rail, shared 1.0% partition and 2.0% top | lbc_port 0.38%; top 3.69% VDD, 3.57% VSS at the SRAMs (estimates) | route2, route-top2 |
+| Size | about 115,000 cells planned | 117,840 in all: lbc_port 25,774 (four times), top 14,744 own cells | route-top2 (own check) |
+| Routing | no overflow, no DRC | lbc_port clean; top 0 router violations, 2 nets on M8, 75 DRC markers in the partitions' edge bands | route2, route-top2 |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the review table
 (doc/design_review.rst), the reference model, the two Murphi models, the RTL of
 both levels, the testbench (ten runs, all passing, 29 of 30 and 19 of 20
-mutants caught, 99.8% of lines and 97.5% of branches covered, now checked in
-CI), a k-induction proof of the clock dividers, constraints for modes func and
-shift, and the port partition from synthesis to GDS, signed off (route2). The
-partition's views for the top (LEF, and one Liberty file per corner, each
-written in a session of its own without a driving cell on the clock) come
-from its routed database.
+mutants caught, 99.7% of lines and 98.0% of branches covered at the top,
+checked in CI), a k-induction proof of the clock dividers, constraints for
+modes func and shift, the port partition from synthesis to GDS, signed off
+(route2), and the top from synthesis to GDS (route-top2). `make signoff` runs
+end to end: both levels to GDS, the sign-off command on each, the own checks
+on the final databases (four-state start-up, scan shift through all 20
+chains, SLVT share: all pass), flat timing, the flat clock report and the
+latency report.
 
-Open:
+RTL freeze: the RTL has not changed since e1c98ed, and both levels are built
+from it to GDS. It is frozen; what stays open is layout and constraints.
 
-* The top's register tree. Its registers spread over about 97 ps, a few leaves
-  run 100 ps late on global-route parasitics, and hold repair then breaks
-  setup (route-top1).
-* The top's SRAM pins, where detailed routing finds no path for 31 nets. The
-  macros sit off the top's M4 tracks; a wider pin channel did not help
-  (route-top1).
-* The top's GDS, final database and a whole sign-off run that reaches its
-  layout. A whole run on the present state ends in SIGNOFF OPEN: lock, size,
-  design, bench, coverage, mutants and goals pass, and every item that needs
-  the final database fails on its absence (route-top1). signoff/pending lists
-  every item of the command that is not met, with its figure.
-* The own scripts that need the top's final database have not run on final
-  data: flat timing and the flat clock report (`make flat-timing`,
-  `make flat-clocks`). Their self tests fail on the bad inputs as they should,
-  run so far on development netlists (the top's clock-tree database with
-  placement parasitics).
-  `make signoff` has not run end to end, since `make final-lbc_top` fails.
-* RTL freeze is not declared, since the top is not through its first full
-  pass. The RTL has not changed since e1c98ed.
+Open (run route-top2, signoff/pending and signoff/own-pending):
+
+* The top's layout holds the partition's abstract from its placement, whose
+  obstructions leave a 0.9 um band along the partition's lower edge open; top
+  M6 wires there break M6 rules against the partition's straps (75 DRC
+  markers), and the sign-off command reports the abstract's difference. The
+  floorplan must read the routed views. A try that blocked the band with
+  routing obstructions in the ECO round still had 691 router violations after
+  two iterations, most of them shorts on M5 and M6, and was stopped and not
+  kept.
+* LVS: 2 shorts, not yet traced.
+* 2 nets on M8 from the ECO round's incremental global route.
+* Setup at SS -17.6 ps on 19 endpoints (flat -101.8 ps), mostly paths from
+  the register file in the north band to the SRAMs' write data across two
+  partitions. Shift-mode hold from rst_axi_n to its synchronizer, and on
+  shift paths after the global route's shift-mode hold rounds, which also
+  cost the functional setup slack about 100 ps there.
+* Slew over the limit on 7 pins (343 ps against 320).
+* Static IR drop at the SRAMs, 3.69% and 3.57% against 2.0%.
+* The clk_t2 to clk_core crossing arrival at the register file's two clock
+  gates, 95.2 ps at SS against 50.
 
 Two mutants survive: the configuration bridge's use of the AXI reset and one
 partition's boundary reset feeding only the divider reload (tb/plan.rst).
@@ -97,6 +106,7 @@ read in place from `$FLOW_HOME/platforms/asap7`.
 | `make place-lbc_port`, `make place-lbc_top` | Synthesis, floorplan and placement of a level |
 | `make check-floorplan-lbc_top` | Holds a placed level to the floorplan and scan targets |
 | `make own-checks` | The project's own checks: four-state start-up simulation, scan shift through every chain, SLVT share (`make own-checks-selftest` shows each failing on its bad input) |
+| `make eco-lbc_top` | The top's ECO rounds on its routed database: setup with slew and capacitance at SS, hold at FF, on extracted parasitics, then detailed routing again |
 | `make final-lbc_port`, `make final-lbc_top` | A level to its final database, netlist, SPEF and GDS |
 | `make signoff` | Every level to GDS, `signoff run` on each, then the own checks on the final databases, flat timing, the flat clock report (skew, insertion, crossing arrival) and the latency report; `make signoff-selftest` shows each own script failing on its bad input |
 | `make flow-gates-selftest` | Shows each flow gate stopping on a bad input (a constraint that matches nothing, an unconstrained endpoint, an illegal macro, a broken supply grid) |
