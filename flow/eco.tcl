@@ -190,7 +190,10 @@ dict for {name net} $touched {
 puts "ECO $repair at $corner: [dict size $touched] nets touched, $destroyed wires destroyed"
 
 # Route the touched nets again
+# The global route admits M8 at no capacity, so that M7 stays open over the
+# partitions; detailed routing keeps to the level's own layers.
 global_route -end_incremental -allow_congestion
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 if {$::env(ROUTE)} {
   set route_limit [expr {[info exists ::env(ROUTE_ITERATIONS)] ? [list -droute_end_iter $::env(ROUTE_ITERATIONS)] : {}}]
   detailed_route -output_drc $out/reports/$::env(OUTPUT).drc.rpt -verbose 1 {*}$route_limit

@@ -21,15 +21,17 @@ block_sdc = constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/lbc
 key_floorplan_lbc_port := $(call content_key,flow/floorplan.tcl $(FLOW_LIB) $(call block_files,lbc_port,setup.tcl floorplan.tcl clock.tcl) $(call block_sdc,lbc_port),$(key_synth_lbc_port))
 key_place_lbc_port := $(call content_key,flow/place.tcl flow/lbc_port/eco.tcl,$(key_floorplan_lbc_port))
 key_views_lbc_port := $(call content_key,flow/views.tcl,$(key_place_lbc_port))
-key_floorplan_lbc_top := $(call content_key,flow/floorplan.tcl $(FLOW_LIB) $(call block_files,lbc_top,setup.tcl floorplan.tcl clock.tcl) $(call block_sdc,lbc_top),$(key_synth_lbc_top) $(key_views_lbc_port))
-key_place_lbc_top := $(call content_key,flow/place.tcl flow/lbc_top/eco.tcl,$(key_floorplan_lbc_top))
 # Keys of the tree and routing stages; $(2) holds the keys of other inputs
 stage_keys = $(eval key_cts_$(1) := $(call content_key,flow/cts.tcl flow/hold.tcl $(wildcard flow/$(1)/cts.tcl) scripts/report_clocks.tcl,$(strip $(key_place_$(1)) $(2)))) \
   $(eval key_grt_$(1) := $(call content_key,flow/grt.tcl $(wildcard flow/$(1)/route.tcl flow/$(1)/grt_repair.tcl) scripts/report_clocks.tcl,$(key_cts_$(1)))) \
   $(eval key_route_$(1) := $(call content_key,flow/route.tcl scripts/report_clocks.tcl,$(key_grt_$(1))))
 $(call stage_keys,lbc_port,)
 key_views_route_lbc_port := $(call content_key,flow/views.tcl,$(key_route_lbc_port))
-$(call stage_keys,lbc_top,$(key_views_route_lbc_port))
+# The top is built on the routed partition's views from its floorplan on,
+# since the layout keeps the abstract that the floorplan reads.
+key_floorplan_lbc_top := $(call content_key,flow/floorplan.tcl $(FLOW_LIB) $(call block_files,lbc_top,setup.tcl floorplan.tcl clock.tcl) $(call block_sdc,lbc_top),$(key_synth_lbc_top) $(key_views_route_lbc_port))
+key_place_lbc_top := $(call content_key,flow/place.tcl flow/lbc_top/eco.tcl,$(key_floorplan_lbc_top))
+$(call stage_keys,lbc_top,)
 
 # Stage rule: $(1) block, $(2) stage, $(3) output, $(4) stage it follows,
 # $(5) command
@@ -86,7 +88,7 @@ route_command = sh -c '$(call openroad_command,$(1),$(2) $(route_env_$(1)),route
 # rounds and the record.
 route_env_lbc_top := ROUTE_ITERATIONS=20
 
-# The top's tree and routes see the routed partition's views.
+# The top's stages see the routed partition's views.
 stage_env_lbc_port :=
 stage_env_lbc_top := PARTITION_VIEWS=$(BUILD)/lbc_port/5_route
 
@@ -95,11 +97,9 @@ $(eval $(call flow_stage,lbc_port,floorplan,2_floorplan.odb,$(stamp_synth_lbc_po
 $(eval $(call flow_stage,lbc_port,place,3_place.odb,$(stamp_floorplan_lbc_port),$(call openroad_command,lbc_port,,place)))
 $(eval $(call flow_stage,lbc_port,views,lbc_port_FF.lib,$(stamp_place_lbc_port),$(call views_command,lbc_port,)))
 $(eval $(call flow_stage,lbc_top,synth,1_synth.v,,$(call synth_command,lbc_top,lbc_port)))
-$(eval $(call flow_stage,lbc_top,floorplan,2_floorplan.odb,$(stamp_synth_lbc_top) $(stamp_views_lbc_port),$(call openroad_command,lbc_top,,floorplan)))
-$(eval $(call flow_stage,lbc_top,place,3_place.odb,$(stamp_floorplan_lbc_top),$(call openroad_command,lbc_top,,place)))
 
 # Clock tree and routing of both levels
-# The top's tree waits for the routed partition's views.
+# The top waits for the routed partition's views from its floorplan on.
 define route_stages
 $(eval $(call flow_stage,$(1),cts,4_cts.odb,$(stamp_place_$(1)) $(2),$(call cts_command,$(1),$(stage_env_$(1)))))
 $(eval $(call flow_stage,$(1),grt,5_1_grt.odb,$(stamp_cts_$(1)),$(call grt_command,$(1),$(stage_env_$(1)))))
@@ -107,7 +107,9 @@ $(eval $(call flow_stage,$(1),route,5_route.odb,$(stamp_grt_$(1)),$(call route_c
 endef
 $(eval $(call route_stages,lbc_port,))
 $(eval $(call flow_stage,lbc_port,views_route,5_route/lbc_port_FF.lib,$(stamp_route_lbc_port),$(call views_command,lbc_port,SOURCE=5_route)))
-$(eval $(call route_stages,lbc_top,$(stamp_views_route_lbc_port)))
+$(eval $(call flow_stage,lbc_top,floorplan,2_floorplan.odb,$(stamp_synth_lbc_top) $(stamp_views_route_lbc_port),$(call openroad_command,lbc_top,$(stage_env_lbc_top),floorplan)))
+$(eval $(call flow_stage,lbc_top,place,3_place.odb,$(stamp_floorplan_lbc_top),$(call openroad_command,lbc_top,$(stage_env_lbc_top),place)))
+$(eval $(call route_stages,lbc_top,))
 
 # ECO rounds on the routed top, each on the routed level's extracted
 # parasitics at one corner: setup with slew and capacitance at SS, then hold

@@ -208,9 +208,13 @@ difference. The floorplan has to read the routed views.
 Open
 ----
 
-* The floorplan from the routed partition views, and again to GDS.
+* The top again to GDS from the routed partition's views. The commit after
+  the one that records this run makes the floorplan and placement read them
+  (the placed top then holds an abstract whose obstructions start at
+  0.133 um), and keeps the ECO's detailed route to M7; neither has been run
+  to GDS.
 * The M5 straps beside partition pins, cut back in the floorplan rather than
-  in the ECO round; the ECO's detailed route kept to M7.
+  in the ECO round.
 * Setup at SS, flat: paths from the north band's register file across two
   partitions, and the cost of the shift-mode hold rounds.
 * Shift-mode hold at rst_axi_n's synchronizer; slew on 7 pins; IR drop at the

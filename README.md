@@ -26,8 +26,9 @@ lists each with its figure.
 ## Targets
 
 Figures come from the runs named; runs/README.rst gives each run's commit
-(737705f for route2; route-top2 is recorded at the commit that adds its
-record) and runs/signoff.csv the recorded sign-off figures of both levels.
+(737705f for route2, e6fa9e4 for route-top2) and runs/signoff.csv the
+recorded sign-off figures of both levels. Later commits change the flow
+(below) and have not been run through to GDS.
 Slack is worst over the level's clocks and modes, in ps. Figures that rest on
 the SRAM macros' typical-only view are estimates.
 
@@ -70,12 +71,15 @@ Open (run route-top2, signoff/pending and signoff/own-pending):
   obstructions leave a 0.9 um band along the partition's lower edge open; top
   M6 wires there break M6 rules against the partition's straps (75 DRC
   markers), and the sign-off command reports the abstract's difference. The
-  floorplan must read the routed views. A try that blocked the band with
+  top's floorplan and placement now read the routed views (the commit after
+  e6fa9e4; the placed top then holds the routed abstract), but the top has
+  not been built to GDS from them yet. A try that blocked the band with
   routing obstructions in the ECO round still had 691 router violations after
   two iterations, most of them shorts on M5 and M6, and was stopped and not
   kept.
 * LVS: 2 shorts, not yet traced.
-* 2 nets on M8 from the ECO round's incremental global route.
+* 2 nets on M8 from the ECO round's incremental global route. The ECO's
+  detailed route now keeps to M7 (the commit after e6fa9e4, not yet run).
 * Setup at SS -17.6 ps on 19 endpoints (flat -101.8 ps), mostly paths from
   the register file in the north band to the SRAMs' write data across two
   partitions. Shift-mode hold from rst_axi_n to its synchronizer, and on
@@ -103,7 +107,7 @@ read in place from `$FLOW_HOME/platforms/asap7`.
 | `make vectors` | Regenerates tb/vectors from the reference model |
 | `make model` | The Murphi models (about four minutes, outside CI) |
 | `make formal` | The divider proofs |
-| `make place-lbc_port`, `make place-lbc_top` | Synthesis, floorplan and placement of a level |
+| `make place-lbc_port`, `make place-lbc_top` | Synthesis, floorplan and placement of a level; the top's waits for the routed partition's views |
 | `make check-floorplan-lbc_top` | Holds a placed level to the floorplan and scan targets |
 | `make own-checks` | The project's own checks: four-state start-up simulation, scan shift through every chain, SLVT share (`make own-checks-selftest` shows each failing on its bad input) |
 | `make eco-lbc_top` | The top's ECO rounds on its routed database: setup with slew and capacitance at SS, hold at FF, on extracted parasitics, then detailed routing again |
