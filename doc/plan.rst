@@ -17,8 +17,9 @@ connect at each edge of the block is summarized in Gilgit-LBC integration
 notes.
 
 The RTL is frozen at commit e1c98ed: both levels are built from it to GDS
-(runs route2 and route-top2), and a later change to it is an engineering
-change of its own, with its bench runs and sign-off run.
+(runs route2 and route-top2). A later change to it needs a reason from a
+report, a review or a failing test, and comes with its bench runs and a
+sign-off run.
 
 Message parsing
 ---------------

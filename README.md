@@ -62,8 +62,9 @@ on the final databases (four-state start-up, scan shift through all 20
 chains, SLVT share: all pass), flat timing, the flat clock report and the
 latency report.
 
-RTL freeze: the RTL has not changed since e1c98ed, and both levels are built
-from it to GDS. It is frozen; what stays open is layout and constraints.
+RTL freeze: the RTL is frozen at e1c98ed, from which both levels are built to
+GDS. A later change to it needs a reason from a report, a review or a failing
+test. What stays open is layout and constraints.
 
 Open (run route-top2, signoff/pending and signoff/own-pending):
 
