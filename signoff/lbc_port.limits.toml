@@ -5,8 +5,9 @@ kit = "asap7"
 cells = 50000
 
 [limits]
-# static drop share of the 3% per rail budget
-ir_drop_pct = 1.0
+# static drop share of the 3% per rail budget: 0.5% inside the partition,
+# 2.5% on the top's grid
+ir_drop_pct = 0.5
 
 # partitions route M1 to M6
 [routing]
@@ -30,3 +31,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# outline: a wide strip at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7400

@@ -5,14 +5,16 @@ kit = "asap7"
 cells = 30000
 
 [limits]
-# static drop share of the 3% per rail budget
-ir_drop_pct = 2.0
+# static drop share of the 3% per rail budget: 2.5% on the top's grid,
+# 0.5% inside each partition
+ir_drop_pct = 2.5
 
 # the top routes to M7; M8 and M9 carry power
 [routing]
 top_layer = "M7"
 
-# 3 mW taken for each SRAM macro
+# 3 mW taken for each SRAM macro, added to its Liberty's own power, so
+# that no macro is taken at less than 3 mW
 [power]
 macro_mw.fakeregfile_128x64 = 3.0
 macro_mw.fakeregfile_64x64 = 3.0
@@ -97,3 +99,9 @@ max = 12
 figure = "latency_spread"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline: four 192 x 38 um partition strips at 52% starting utilization,
+# two plain channels of at most 12 um, the SRAM band and the north band
+[[goal]]
+figure = "die_area_um2"
+max = 49000
