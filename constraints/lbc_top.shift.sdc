@@ -29,10 +29,14 @@ set_input_delay {*}$shift -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$shift -max 3000.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$shift -min 0.0 [get_ports {scan_out[*]}]
 
+# Resets, held inactive by the tester during shift
+# Both bypass their synchronizers in test mode. A reset driven during shift
+# would reach the registers behind them with no synchronizer between, so the
+# test protocol holds both high for the whole shift.
+set_case_analysis 1 [get_ports {rst_n rst_axi_n}]
+
 # Functional ports, held by the tester during shift
-# The resets bypass their synchronizers here, so the tester drives them
-# on scan_clk like any other input.
-set functional_inputs [get_ports {rx* axi_* rt_time[*] evt_ready div_sync rst_n rst_axi_n} -filter "direction == input"]
+set functional_inputs [get_ports {rx* axi_* rt_time[*] evt_ready div_sync} -filter "direction == input"]
 set functional_outputs [get_ports {rx* tx* axi_* evt_*} -filter "direction == output"]
 set_input_delay {*}$shift -max 3000.0 $functional_inputs
 set_input_delay {*}$shift -min 0.0 $functional_inputs

@@ -163,9 +163,10 @@ partition k, and chains 16 to 19 through the top. In placement run placement1
 (Runs) each partition's chains hold 1,595, 1,595, 1,595 and 1,592 flops and
 the top's chains 550, 550, 550 and 547. Every scan flop inverts the shifted
 data, so a chain of odd length returns the pattern inverted. The four flops of
-the reset synchronizers are not in any chain. In mode shift you drive
-``rst_n`` and ``rst_axi_n`` from the tester on scan_clk, since the
-synchronizers are bypassed.
+the reset synchronizers are not in any chain. In mode shift you must hold
+``rst_n`` and ``rst_axi_n`` high, since the synchronizers are bypassed in test
+mode and a reset that moved during shift would reach their registers
+unsynchronized.
 
 Hand-off views
 --------------

@@ -105,9 +105,20 @@ scan-shift-selftest: $(if $(CHECK_FLOW),$(CHECK_FLOW)-lbc_port)
 	   && grep -q "FAIL chain 0 from scan_in\[0\] ends at scan_out\[1\]" $(SCAN_BUILD)/selftest/run.log \
 	   && grep -q "FAIL chain 0: scan_out\[0\] differs.*gives scan_in\[1\]" $(SCAN_BUILD)/selftest/run.log; then \
 	  echo "scan selftest: the trace and the simulation both caught the crossed chains"; \
-	  echo "SCAN SHIFT SELFTEST PASS"; \
 	else \
 	  echo "scan selftest: failed for another reason, see $(SCAN_BUILD)/selftest/run.log"; \
+	  echo "SCAN SHIFT SELFTEST FAIL"; exit 1; \
+	fi
+	@echo "scan selftest: top shift constraints that leave the resets free"
+	@{ $(OWN_PYTHON) tests/scan/scan_shift.py --block lbc_top --db $(SCAN_BUILD)/selftest/crossed.odb --out $(BUILD)/lbc_top \
+	    --sdc tests/cases/shift_resets_free.sdc --work $(SCAN_BUILD)/selftest/protocol; \
+	  echo $$? > $(SCAN_BUILD)/selftest/protocol.status; } 2>&1 | tee $(SCAN_BUILD)/selftest/protocol.log
+	@if [ "$$(cat $(SCAN_BUILD)/selftest/protocol.status)" = 1 ] \
+	   && grep -q "FAIL tests/cases/shift_resets_free.sdc does not hold rst_n at 1 during shift" $(SCAN_BUILD)/selftest/protocol.log; then \
+	  echo "scan selftest: the protocol check caught the free resets"; \
+	  echo "SCAN SHIFT SELFTEST PASS"; \
+	else \
+	  echo "scan selftest: the protocol check did not fail as it should, see $(SCAN_BUILD)/selftest/protocol.log"; \
 	  echo "SCAN SHIFT SELFTEST FAIL"; exit 1; \
 	fi
 

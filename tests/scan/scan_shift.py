@@ -14,6 +14,13 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 PREFIX = [1, 1, 1, 1, 0, 0, 0, 0, 1, 1, 0, 0, 1, 0, 1, 0]
 SCAN_CLOCK_NS = 10
+# The test protocol holds these ports during shift. The reset synchronizers
+# are bypassed in test mode, so a reset that moved during shift would reach
+# their registers unsynchronized.
+PROTOCOL_HOLDS = {
+    "lbc_top": {"test_mode": 1, "scan_en": 1, "rst_n": 1, "rst_axi_n": 1},
+    "lbc_port": {"test_mode": 1, "scan_en": 1},
+}
 
 
 def say(message):
@@ -151,8 +158,27 @@ def write_clock_gates(path, netlist, models):
     return names
 
 
-def write_bench(path, module, ports, chains, cycles, stimulus_file):
-    """Shift bench: test_mode and scan_en high, every other input low."""
+def held_ports(sdc, block):
+    """Ports that the shift constraints hold by case analysis, with their
+    values; the test protocol's own holds must be among them."""
+    held = {}
+    for number, line in enumerate(open(sdc), 1):
+        if not line.startswith("set_case_analysis"):
+            continue
+        match = re.match(r"^set_case_analysis\s+([01])\s+\[get_ports\s+(\{[^}]*\}|\S+)\]\s*$", line)
+        if not match:
+            raise RuntimeError(f"{sdc} line {number}: case analysis not understood: {line.strip()}")
+        for name in match.group(2).strip("{}").split():
+            held[name] = int(match.group(1))
+    for name, value in PROTOCOL_HOLDS[block].items():
+        if held.get(name) != value:
+            raise RuntimeError(f"{sdc} does not hold {name} at {value} during shift, as the test protocol does")
+    return held
+
+
+def write_bench(path, module, ports, chains, cycles, stimulus_file, held):
+    """Shift bench: the held ports at their values, every other input low.
+    Each cycle prints the held ports as the netlist sees them."""
     connections = []
     for name, port in sorted(ports.items()):
         width = port["high"] + 1 if port["high"] is not None else 1
@@ -160,10 +186,14 @@ def write_bench(path, module, ports, chains, cycles, stimulus_file):
             if name == "scan_out":
                 connections.append(f"    .{name}(scan_out)")
             continue
-        value = {"clk_core": "clk", "scan_in": "scan_in", "scan_en": "1'b1",
-                 "test_mode": "1'b1"}.get(name, f"{width}'b0")
+        value = {"clk_core": "clk", "scan_in": "scan_in"}.get(name, f"{width}'b0")
+        if name in held:
+            value = f"1'b{held[name]}"
         connections.append(f"    .{name}({value})")
     connection_text = ",\n".join(connections)
+    held_names = sorted(held)
+    held_text = ", ".join(f"dut.{name}" for name in held_names)
+    held_format = "".join("%b" for _ in held_names)
     text = f"""// Scan shift bench
 `timescale 1ns/1ps
 module scan_shift_tb;
@@ -185,7 +215,7 @@ module scan_shift_tb;
       scan_in = stimulus[cycle];
       #{SCAN_CLOCK_NS / 2} clk = 1'b1;
       #{SCAN_CLOCK_NS / 2} clk = 1'b0;
-      $display("out %0d %b", cycle, scan_out);
+      $display("out %0d %b held {held_format}", cycle, scan_out, {held_text});
     end
     $finish;
   end
@@ -239,10 +269,13 @@ def simulate(work, sources, timeout):
     seconds = run(["vvp", "-n", str(binary)], work / "simulate.log", timeout)
     say(f"simulated in {seconds:.1f} s")
     outputs = []
+    holds = []
     for line in open(work / "simulate.log"):
         if line.startswith("out "):
-            outputs.append(line.split()[2])
-    return outputs
+            fields = line.split()
+            outputs.append(fields[2])
+            holds.append(fields[4] if len(fields) > 4 else "")
+    return outputs, holds
 
 
 def find_source(observed, patterns):
@@ -264,6 +297,7 @@ def main():
     parser.add_argument("--work", required=True, type=Path)
     parser.add_argument("--partition-db", type=Path)
     parser.add_argument("--partition-out", type=Path)
+    parser.add_argument("--sdc", type=Path, help="shift constraints; the level's own by default")
     parser.add_argument("--margin", type=int, default=64)
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
@@ -274,6 +308,9 @@ def main():
         for tool in ("openroad", "yosys", "iverilog", "vvp"):
             if shutil.which(tool) is None:
                 raise RuntimeError(f"{tool} is not installed")
+        sdc = args.sdc or ROOT / f"constraints/{args.block}.shift.sdc"
+        held = held_ports(sdc, args.block)
+        say("held during shift: " + ", ".join(f"{name}={value}" for name, value in sorted(held.items())))
         if not args.db.exists():
             raise RuntimeError(f"no database {args.db}")
         work = args.work
@@ -328,14 +365,21 @@ def main():
             for cycle in range(cycles):
                 handle.write("".join(str(patterns[index][cycle]) for index in reversed(range(count))) + "\n")
         bench = work / "scan_shift_tb.v"
-        write_bench(bench, args.block, ports, count, cycles, stimulus)
+        write_bench(bench, args.block, ports, count, cycles, stimulus, held)
         sources.append(bench)
         say(f"shifting {cycles} cycles through {count} chains")
 
         # Simulate and compare every scan_out with its scan_in
-        outputs = simulate(work, sources, args.timeout)
+        outputs, holds = simulate(work, sources, args.timeout)
         if len(outputs) != cycles:
             raise RuntimeError(f"the simulation printed {len(outputs)} of {cycles} cycles")
+        wanted_holds = "".join(str(held[name]) for name in sorted(held))
+        moved = [cycle for cycle, value in enumerate(holds) if value != wanted_holds]
+        if moved:
+            failures.append(f"the held ports {', '.join(sorted(held))} read {holds[moved[0]]}, not "
+                            f"{wanted_holds}, in {len(moved)} cycles from cycle {moved[0]}")
+        else:
+            say(f"held ports at their values in all {cycles} cycles")
         for index in range(count):
             observed = "".join(line[count - 1 - index] for line in outputs)
             length, inverted = expected[index]
