@@ -96,5 +96,9 @@ set_false_path -hold -from [get_ports {rst_n rst_axi_n}]
 # Scan ports, idle in this mode
 set_input_delay {*}$core -max 444.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 444.0 [get_ports {scan_out[*]}]
+# The chains' last registers hold functional state in this mode and the
+# tester reads scan_out only while shifting, so the outputs keep a nominal
+# 200 ps, as in the top's constraints. Those of the partitions' chains leave
+# from behind the partitions' insertion delay and cannot meet half a period.
+set_output_delay {*}$core -max 200.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
