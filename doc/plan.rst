@@ -343,9 +343,10 @@ by the clock tree.
      - Mode func never shifts and never bypasses a gate or a synchronizer, and
        mode shift only shifts
    * - ``rst_n``, ``rst_axi_n``
-     - Maximum delay of 888.9 ps without clock latency, no hold check
+     - Mode func: maximum delay of 888.9 ps without clock latency, no hold
+       check. Mode shift: 1 by case analysis
      - Both are asynchronous and feed only their synchronizers, so only the
-       wire is bounded
+       wire is bounded. The tester holds both high during shift
    * - Port budgets
      - Referred to the mean clock arrival at the port's registers
      - The insertion delay of the tree must not eat the external budget
@@ -558,8 +559,11 @@ outputs are bypassed in test mode anyway. Synthesis lists the synchronizers,
 and the flow stops unless it keeps exactly two flops for each of them.
 
 ``test_mode`` opens every clock gate, through the gates' test enable, and
-bypasses the reset synchronizers, so the tester drives both resets directly on
-scan_clk. In mode shift the tester's clock reaches ``clk_core`` through the
+bypasses the reset synchronizers. The tester holds ``rst_n`` and
+``rst_axi_n`` high for the whole of a shift, because in test mode a reset
+reaches the registers behind its synchronizer unsynchronized. The shift
+constraints state this by case analysis, and the scan shift check holds both
+high and fails if the shift constraints do not. In mode shift the tester's clock reaches ``clk_core`` through the
 clock controller, and with every divider gate open it reaches every register
 of both levels.
 
@@ -678,6 +682,14 @@ a hard halo of 1.0 um on each side.
 A soft blockage over its pin channel keeps global placement out and leaves
 room for hold buffers at the pins.
 
+The register file sits in the north band beside the configuration bridge,
+except for its control register. The burst gap in that register feeds the
+flow update's compare, whose result is written to the flow SRAMs in the same
+clk_core cycle, and from the north band that path crossed ports 0 and 1 and
+missed setup by 17.6 ps (run route-top2). The control register, its clock
+gate included, is therefore placed in a region at the top of the core band,
+over the two flow SRAMs and the channels beside them.
+
 Power grid
 ~~~~~~~~~~
 
@@ -702,11 +714,14 @@ Power grid
        to the partitions' M6 straps
    * - M8, M9
      - None
-     - Mesh of straps 1.6 um wide at a pitch of 25 um, supply pins on M9
+     - Mesh of straps 1.6 um wide at a pitch of 12.5 um, supply pins on M9
 
 The supplies are fed at bump sites on M9 at a pitch of 50 um. The static IR
-drop of 3% per rail is shared as 1.0% inside a partition and 2.0% in the top
-grid, with 3 mW taken for each SRAM macro.
+drop of 3% per rail is shared as 0.5% inside a partition and 2.5% in the top
+grid. Each SRAM macro is taken at its Liberty power plus 3 mW. At a pitch of
+25 um the M8 and M9 mesh dropped about 1.7% across the core band, where the
+SRAMs draw most of the current (run route-top2), so it was made twice as
+dense. M8 and M9 carry no signals.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -743,13 +758,17 @@ the core band through a trunk with a repeater in the channel between ports 0
 and 1, like the partitions' branch. The tree builder then builds one tree on
 each root, and moves each root to the middle of its registers (the hub to
 the middle of the core band). The clock gates hang ahead of the trees: those
-of the north band (clk_t2's divider gate and the register file's two capture
-gates) on the input buffer's net, clk_t4's divider gate on the trunk's
-repeater. Each gate's output gets a tree of its own. clk_t4's registers lie in
+of the north band (clk_t2's divider gate and the register file's capture
+gate) on the input buffer's net, the register file's control gate and clk_t4's
+divider gate on the trunk's repeater. Each divider gate's output gets a tree
+of its own. The register file's two gates drive their registers directly,
+because their enables come from clk_t2 registers and a gate's clock pin must
+arrive within 50 ps of those registers, as its own registers do. With a tree
+below it, a gate's clock pin came 95 ps ahead of them (run route-top2). clk_t4's registers lie in
 both bands, so a buffer beside its gate drives the core band's part, and a
 second one drives the root of the north part, which the tree builder moves
-into the north band. The hand-built trunks are routed at double width and
-spacing. Each
+into the north band. The hand-built trunks are routed at double spacing.
+At double width as well, their vias broke the kit's via rules. Each
 SRAM then gets a buffer of its own, driven from the net of the tree leaf
 nearest to it, because its clock pins are too heavy for a leaf that already
 drives 20 registers.

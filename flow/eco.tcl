@@ -2,10 +2,11 @@
 #
 # Reads the routed database and the parasitics that extraction wrote for
 # the routed level at this corner (SPEF), repairs setup (with slew and
-# capacitance) or hold, places the new and resized cells, destroys the wires
-# of every net whose pins moved, and routes those nets again globally. With
-# ROUTE=1 it then routes in detail, which redoes the whole level's detailed
-# routing, so the rounds before the last leave that to it. Extraction runs
+# capacitance), hold, or slew and capacitance alone, places the new and
+# resized cells, destroys the wires of every net whose pins moved, and routes
+# those nets again globally. With ROUTE=1 it then routes in detail, which
+# redoes the whole level's detailed routing, so the rounds before the last
+# leave that to it. Extraction runs
 # in a session of its own, since it drops the router's patches from the
 # database in memory. Nets that an earlier round changed keep the parasitics
 # of their routed form until the last round's detailed route.
@@ -50,119 +51,80 @@ foreach inst [$block_db getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Cut supply straps back from the partitions' M5 pins
-# In the channel between ports 0 and 1 the top's M5 VSS straps run up to
-# 0.153 um short of partition 0, where they meet an M6 strap. Where one abuts
-# a partition pin in x, that pin's wire can neither come down M5 nor land a
-# via beside the strap's end, and detailed routing left 21 violations there.
-# Each such strap end is cut back to 1.09 um from the partition's edge, with
-# the vias on the piece that goes; the rows and the M6 strap there stay
-# joined through the other straps, 5.4 um apart.
-if {$repair eq "setup"} {
-  set m5 [[ord::get_db_tech] findLayer M5]
-  set pins {}
-  foreach inst [$block_db getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] eq "NULL"} {
-        continue
-      }
-      foreach mpin [[$iterm getMTerm] getMPins] {
-        foreach shape [$mpin getGeometry] {
-          if {[$shape getTechLayer] eq $m5} {
-            set box [$iterm getBBox]
-            lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-          }
-        }
-      }
-    }
-  }
-  # Find the strap ends first, then cut them
-  set cuts {}
-  foreach supply {VDD VSS} {
-    foreach swire [[$block_db findNet $supply] getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia] || [$box getTechLayer] ne $m5} {
-          continue
-        }
-        foreach pin $pins {
-          lassign $pin pin_x1 pin_y1 pin_x2 pin_y2
-          if {[$box xMax] < $pin_x1 - 100 || [$box xMin] > $pin_x2 + 100} {
-            continue
-          }
-          set below [expr {$pin_y1 - [$box yMax]}]
-          set above [expr {[$box yMin] - $pin_y2}]
-          if {$below >= 0 && $below <= 300} {
-            lappend cuts [list $swire $box [$box yMin] [expr {$pin_y1 - 1090}] [$box yMax]]
-            break
-          } elseif {$above >= 0 && $above <= 300} {
-            lappend cuts [list $swire $box [expr {$pin_y2 + 1090}] [$box yMax] [$box yMin]]
-            break
-          }
-        }
-      }
-    }
-  }
-  foreach cut $cuts {
-    lassign $cut swire box keep_y1 keep_y2 end_y
-    set x1 [$box xMin]
-    set x2 [$box xMax]
-    set gone_y1 [expr {min($end_y, $keep_y1 == [$box yMin] ? $keep_y2 : $keep_y1)}]
-    set gone_y2 [expr {max($end_y, $keep_y1 == [$box yMin] ? $keep_y2 : $keep_y1)}]
-    foreach via [$swire getWires] {
-      if {[$via isVia] && [$via xMin] >= $x1 && [$via xMax] <= $x2 \
-          && [$via yMin] >= $gone_y1 && [$via yMax] <= $gone_y2} {
-        odb::dbSBox_destroy $via
-      }
-    }
-    odb::dbSBox_destroy $box
-    odb::dbSBox_create $swire $m5 $x1 $keep_y1 $x2 $keep_y2 STRIPE
-  }
-  puts "Supply straps cut back from partition pins: [llength $cuts]"
-}
-
-# Route the hand-built clock trunks at default width
-# At double width their vias left RECTONLY violations on M4 to M6 (about
-# 100 of the 116 that the router left); double spacing stays.
-set trunk_rule [$block_db findNonDefaultRule clock_trunk]
-if {$trunk_rule ne "NULL"} {
-  set spacing_rule [$block_db findNonDefaultRule clock_trunk_spacing]
-  if {$spacing_rule eq "NULL"} {
-    create_ndr -name clock_trunk_spacing -spacing {M4:M7 *2}
-    set spacing_rule [$block_db findNonDefaultRule clock_trunk_spacing]
-  }
-  set trunks 0
-  foreach net [$block_db getNets] {
-    if {[$net getNonDefaultRule] eq $trunk_rule} {
-      $net setNonDefaultRule $spacing_rule
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr trunks
-    }
-  }
-  puts "Clock trunks at default width: $trunks"
-}
-
 # Repair
 global_route -start_incremental
-if {$repair eq "setup"} {
+if {$repair in {setup design}} {
   # The test controls are released from case analysis for the slew repair,
   # as in the placement stage.
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+if {$repair eq "setup"} {
+  if {[llength [info procs allow_setup_vts]]} {
+    allow_setup_vts
+  }
   repair_timing -setup -setup_margin 0 -repair_tns 100
 } elseif {$repair eq "hold"} {
   repair_timing -hold -hold_margin 5
-} else {
+} elseif {$repair ne "design"} {
   utl::error FLW 801 "Unknown repair '$repair'."
+}
+
+# Upsize the drivers of slow pins
+# repair_design judges slew on the extracted parasitics but estimates its
+# fixes without them, and left 7 pins up to 365 ps against 320 ps, on nets
+# from one buffer to three partitions' pins. It also leaves clock nets
+# alone, while sign-off holds clock pins to 60 ps at the typical corner,
+# where the slew is about 0.9 times that at SS. A buffer or inverter that
+# drives a pin over its limit at SS moves one size up.
+proc upsize_slow_drivers {pins limit_ps} {
+  set sizes(BUF) {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12 BUFx16f BUFx24}
+  set sizes(INV) {INVx1 INVx2 INVx3 INVx4 INVx6 INVx8 INVx11 INVx13}
+  set drivers [dict create]
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit_ps} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set upsized 0
+  foreach name [dict keys $drivers] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || ![regexp {^((BUF|INV)x[0-9a-z]+)_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> size family flavour]} {
+      puts "Slow pin driven by $name, which is no buffer or inverter"
+      continue
+    }
+    set index [lsearch $sizes($family) $size]
+    if {$index < 0 || $index == [llength $sizes($family)] - 1} {
+      puts "Slow pin driven by $name, which has no larger size here"
+      continue
+    }
+    $inst setPlacementStatus PLACED
+    $inst swapMaster [[ord::get_db] findMaster [lindex $sizes($family) $index+1]_$flavour]
+    incr upsized
+  }
+  return $upsized
+}
+if {$repair eq "design"} {
+  set clock_pins [get_pins -hierarchical */CLK]
+  set data_pins [get_pins -hierarchical -filter "direction == input"]
+  set data_limit [expr {0.9 * $::env(DATA_SLEW_PS)}]
+  puts "Drivers upsized for data pins over $data_limit ps: [upsize_slow_drivers $data_pins $data_limit]"
+  puts "Clock buffers upsized for clock pins over $::env(CLOCK_SLEW_PS) ps: [upsize_slow_drivers $clock_pins $::env(CLOCK_SLEW_PS)]"
 }
 detailed_placement
 check_placement -verbose
+foreach inst [$block_db getInsts] {
+  set output [$inst findITerm Y]
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # Destroy the wires of every net on a new, moved or resized cell
 set touched [dict create]
@@ -194,7 +156,18 @@ puts "ECO $repair at $corner: [dict size $touched] nets touched, $destroyed wire
 # partitions; detailed routing keeps to the level's own layers.
 global_route -end_incremental -allow_congestion
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-if {$::env(ROUTE)} {
+# An earlier round may have left nets for this round's detailed route.
+set unrouted 0
+foreach net [$block_db getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+if {$::env(ROUTE) && $unrouted == 0} {
+  puts "ECO $repair at $corner: every net is routed, so no detailed route"
+} elseif {$::env(ROUTE)} {
+  puts "ECO $repair at $corner: $unrouted nets to route in detail"
   set route_limit [expr {[info exists ::env(ROUTE_ITERATIONS)] ? [list -droute_end_iter $::env(ROUTE_ITERATIONS)] : {}}]
   detailed_route -output_drc $out/reports/$::env(OUTPUT).drc.rpt -verbose 1 {*}$route_limit
 

@@ -23,7 +23,8 @@ read_kit $vts [list $corner] $macro_lefs $macro_libs
 read_db $out/$source.odb
 set ::lbc_timing_view 1
 set ::clock_tree_built [expr {$source ne "3_place"}]
-read_constraints $sdc
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+read_constraints constraints/$block.$mode.sdc
 set_kit_rc
 
 # Drop the divided clock
@@ -33,19 +34,25 @@ set_kit_rc
 foreach clock [get_clocks -quiet {clk_p2}] {
   delete_generated_clock $clock
 }
-if {[string match 5_* $source]} {
+set spef $views_dir/${block}_[string toupper $corner].spef
+if {[string match 5_* $source] && $mode eq "func"} {
   # The timer sees extracted parasitics only once they are read back.
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-  write_spef $views_dir/${block}_[string toupper $corner].spef
-  read_spef $views_dir/${block}_[string toupper $corner].spef
+  write_spef $spef
+  read_spef $spef
+} elseif {[string match 5_* $source]} {
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
 
 # Write the timing model
-write_timing_model -library_name ${block}_[string toupper $corner] -cell_name $block $views_dir/${block}_[string toupper $corner].lib
+# The shift mode's model, which the level above reads in its own shift
+# sessions, has arcs only where the shift constraints time a pin.
+set view_name ${block}[expr {$mode eq "func" ? "" : "_$mode"}]_[string toupper $corner]
+write_timing_model -library_name $view_name -cell_name $block $views_dir/$view_name.lib
 
 # Write the abstract with its occupied layers blocked
-if {$corner eq "ss"} {
+if {$corner eq "ss" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$block.lef
 }

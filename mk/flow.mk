@@ -56,7 +56,10 @@ endef
 flow_env = BLOCK=$(1) OUT=$(BUILD)/$(1) THREADS=$(THREADS)
 synth_command = env $(call flow_env,$(1)) VTS="$(FLOW_VTS)" PERIOD_PS=$(FLOW_PERIOD_PS) BLACKBOXES="$(2)" RTL_FILES="$(RTL_FILES)" $(YOSYS) -c flow/synth.tcl
 openroad_command = env $(call flow_env,$(1)) $(2) $(OPENROAD) -no_init -exit flow/$(3).tcl
-views_command = sh -c '$(call openroad_command,$(1),CORNER=ss $(2),views) && $(call openroad_command,$(1),CORNER=tt $(2),views) && $(call openroad_command,$(1),CORNER=ff $(2),views)'
+views_command = sh -c '$(call openroad_command,$(1),CORNER=ss $(2),views) && $(call openroad_command,$(1),CORNER=tt $(2),views) && $(call openroad_command,$(1),CORNER=ff $(2),views)$(3)'
+# The routed partition also gets views of the shift mode, for the top's
+# shift sessions; they read the parasitics that the functional views wrote.
+shift_views = && $(call openroad_command,$(1),MODE=shift CORNER=ss $(2),views) && $(call openroad_command,$(1),MODE=shift CORNER=tt $(2),views) && $(call openroad_command,$(1),MODE=shift CORNER=ff $(2),views)
 report_command = $(OPENROAD) -no_init -exit scripts/report_clocks.tcl
 stage_reports = env $(call flow_env,$(1)) $(4) STAGE=$(2) PARASITICS=$(3) CORNER=ss $(report_command) \
   && env $(call flow_env,$(1)) $(4) STAGE=$(2) PARASITICS=$(3) CORNER=ff $(report_command)
@@ -106,17 +109,22 @@ $(eval $(call flow_stage,$(1),grt,5_1_grt.odb,$(stamp_cts_$(1)),$(call grt_comma
 $(eval $(call flow_stage,$(1),route,5_route.odb,$(stamp_grt_$(1)),$(call route_command,$(1),$(stage_env_$(1)))))
 endef
 $(eval $(call route_stages,lbc_port,))
-$(eval $(call flow_stage,lbc_port,views_route,5_route/lbc_port_FF.lib,$(stamp_route_lbc_port),$(call views_command,lbc_port,SOURCE=5_route)))
+$(eval $(call flow_stage,lbc_port,views_route,5_route/lbc_port_shift_FF.lib,$(stamp_route_lbc_port),$(call views_command,lbc_port,SOURCE=5_route,$(call shift_views,lbc_port,SOURCE=5_route))))
 $(eval $(call flow_stage,lbc_top,floorplan,2_floorplan.odb,$(stamp_synth_lbc_top) $(stamp_views_route_lbc_port),$(call openroad_command,lbc_top,$(stage_env_lbc_top),floorplan)))
 $(eval $(call flow_stage,lbc_top,place,3_place.odb,$(stamp_floorplan_lbc_top),$(call openroad_command,lbc_top,$(stage_env_lbc_top),place)))
 $(eval $(call route_stages,lbc_top,))
 
 # ECO rounds on the routed top, each on the routed level's extracted
 # parasitics at one corner: setup with slew and capacitance at SS, then hold
-# at FF, which routes the level again in detail
+# at FF, which routes the level again in detail. A last round repairs slew
+# and capacitance on the parasitics extracted after that route, upsizes the
+# buffers and inverters that still drive a pin over the slew limit (clock
+# pins over 60 ps at SS), and routes again only where it changed something.
 key_eco_lbc_top := $(call content_key,flow/eco.tcl scripts/report_clocks.tcl,$(key_route_lbc_top))
 eco_command = sh -c '$(call openroad_command,$(1),$(2) CORNER=ss REPAIR=setup INPUT=5_route SPEF=5_route_ss.spef OUTPUT=5_eco ROUTE=0,eco) \
   && $(call openroad_command,$(1),$(2) $(route_env_$(1)) CORNER=ff REPAIR=hold INPUT=5_eco SPEF=5_route_ff.spef OUTPUT=5_eco ROUTE=1,eco) \
+  && env $(call flow_env,$(1)) $(2) STAGE=5_eco PARASITICS=extracted CORNER=ss $(report_command) \
+  && $(call openroad_command,$(1),$(2) $(route_env_$(1)) CORNER=ss REPAIR=design CLOCK_SLEW_PS=60 DATA_SLEW_PS=320 INPUT=5_eco SPEF=5_eco_ss.spef OUTPUT=5_eco ROUTE=1,eco) \
   && $(call stage_reports,$(1),5_eco,extracted,$(2))'
 $(eval $(call flow_stage,lbc_top,eco,5_eco.odb,$(stamp_route_lbc_top),$(call eco_command,lbc_top,$(stage_env_lbc_top))))
 

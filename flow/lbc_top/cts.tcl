@@ -193,15 +193,26 @@ lassign [[$block_db findInst u_divider_t4.u_gate.u_cell] getLocation] t4_gate_x 
 $t4_repeater setLocation $t4_gate_x [expr {$t4_gate_y + 270}]
 puts "clk_t4 sinks: [llength $t4_north] north, [llength $t4_core] core"
 
-# Build a tree on each root and on each clock gate's output
+# Build a tree on each root and on each divider gate's output
+# The register file's gates drive their few registers directly. Their
+# enables come from clk_t2, so each gate's clock pin must arrive within
+# 50 ps of the clk_t2 registers, as its registers do; a tree below the gate
+# put it 95 ps ahead of them.
 set tree_nets [list [$north_net getName] [$hub_net getName] \
   [[[$t4_core_buffer findITerm Y] getNet] getName] [[[$t4_north_buffer findITerm Y] getNet] getName]]
 foreach inst [$block_db getInsts] {
-  if {[is_clock_gate $inst] && [$inst getName] ne "u_divider_t4.u_gate.u_cell"} {
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net ne "NULL"} {
-      lappend tree_nets [$net getName]
-    }
+  if {![is_clock_gate $inst] || [$inst getName] eq "u_divider_t4.u_gate.u_cell"} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {[string match u_registers.* [$inst getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+    puts "Gate [$inst getName] drives [expr {[llength [$net getITerms]] - 1}] registers directly"
+  } else {
+    lappend tree_nets [$net getName]
   }
 }
 puts "Tree nets: $tree_nets"
@@ -312,10 +323,11 @@ foreach iterm $partition_pins {
 repair_clock_nets
 detailed_placement
 
-# Route the hand-built branches at double width and spacing
-# Their wires run 45 to 100 um, across partitions; the wider rule halves
-# their resistance, and with it the delay that a detour adds.
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# Route the hand-built branches at double spacing
+# Their wires run 45 to 100 um, across partitions. At double width as well,
+# their vias left about 100 RECTONLY violations on M4 to M6 in detailed
+# routing.
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 foreach net [$block_db getNets] {
   set driver [driver_inst $net]
   if {$driver ne "" && [regexp {^clk_(core_input|core_trunk|core_channel|partitions_root|partitions_channel|partitions_hub|partitions_foot|t4_north_feed)$} [$driver getName]]} {

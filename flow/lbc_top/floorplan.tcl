@@ -52,6 +52,38 @@ if {[[[$block_db findInst [lindex $macro_order end]] getBBox] xMax] > ($die_widt
   utl::error FLW 701 "The SRAM row does not fit in the core."
 }
 
+# Keep the control register beside the flow SRAMs
+# Its burst gap feeds the flow update's compare, whose result is written to
+# the flow SRAMs in the same cycle. Placed with the rest of the register
+# file in the north band, that path crossed ports 0 and 1 and missed setup.
+# The register's gate and every register behind it are fixed in two rows at
+# the top of the core band, above the middle of the two flow SRAMs, so that
+# global placement builds the compare around them; the placement stage frees
+# them again for legalization and repair. A placement region here made the
+# global placer diverge (GPL-0304).
+set flow_west [[$block_db findInst u_engine.u_flow0.u_macro] getBBox]
+set flow_east [[$block_db findInst u_engine.u_flow1.u_macro] getBBox]
+set config_x [expr {([$flow_west xMax] + [$flow_east xMin]) / 2000.0 - 6.0}]
+set config_y [expr {[$flow_west yMax] / 1000.0 + $macro_halo + 3.0}]
+set control_gate [$block_db findInst u_registers.u_control_gate.u_cell]
+$control_gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set control_cells [list $control_gate]
+foreach iterm [[[$control_gate findITerm GCLK] getNet] getITerms] {
+  if {[$iterm getInst] ne $control_gate} {
+    lappend control_cells [$iterm getInst]
+  }
+}
+set row_x $config_x
+set row_y $config_y
+foreach cell $control_cells {
+  set row_x [place_fixed_cell [$cell getName] $row_x $row_y]
+  if {$row_x > $config_x + 12.0} {
+    set row_x $config_x
+    set row_y [expr {$row_y + 0.27}]
+  }
+}
+puts "Control register fixed above the flow SRAMs: [llength $control_cells] cells"
+
 # Block placement around the SRAMs
 # A hard halo on every side, and a soft blockage over the pin channel that
 # keeps global placement out and leaves room for hold buffers at the pins.
@@ -110,7 +142,10 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 # Build the power grid: rails, M5 and M6 straps in the top's own area, M7 straps
 # over everything, and the M8 and M9 mesh under the bumps
-# The cut pitches keep pdngen's via arrays to the kit's via spacing.
+# The cut pitches keep pdngen's via arrays to the kit's via spacing. At a
+# 25 um pitch the M8 and M9 mesh alone dropped about 1.7% across the core
+# band, where the SRAMs draw most of the current, and the SRAMs 3.7% in all;
+# M8 and M9 carry nothing else, so the mesh is twice as dense.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -121,8 +156,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -138,3 +173,74 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name srams -macro -cells {fakeregfile_128x64 fakeregfile_64x64} -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid srams -layers {M4 M5}
 pdngen
+
+# Cut supply straps back from the partitions' M5 pins
+# In the channel between ports 0 and 1 the top's M5 VSS straps run up to
+# 0.153 um short of partition 0, where they meet an M6 strap. Where one abuts
+# a partition pin in x, that pin's wire can neither come down M5 nor land a
+# via beside the strap's end, and detailed routing left 21 violations there.
+# Each such strap end is cut back to 1.09 um from the partition's edge, with
+# the vias on the piece that goes; the rows and the M6 strap there stay
+# joined through the other straps, 5.4 um apart.
+set m5 [[ord::get_db_tech] findLayer M5]
+set pins {}
+foreach inst [$block_db getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] eq $m5} {
+          set box [$iterm getBBox]
+          lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+}
+# Find the strap ends first, then cut them
+set cuts {}
+foreach supply {VDD VSS} {
+  foreach swire [[$block_db findNet $supply] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m5} {
+        continue
+      }
+      foreach pin $pins {
+        lassign $pin pin_x1 pin_y1 pin_x2 pin_y2
+        if {[$box xMax] < $pin_x1 - 100 || [$box xMin] > $pin_x2 + 100} {
+          continue
+        }
+        set below [expr {$pin_y1 - [$box yMax]}]
+        set above [expr {[$box yMin] - $pin_y2}]
+        if {$below >= 0 && $below <= 300} {
+          lappend cuts [list $swire $box [$box yMin] [expr {$pin_y1 - 1090}] [$box yMax]]
+          break
+        } elseif {$above >= 0 && $above <= 300} {
+          lappend cuts [list $swire $box [expr {$pin_y2 + 1090}] [$box yMax] [$box yMin]]
+          break
+        }
+      }
+    }
+  }
+}
+foreach cut $cuts {
+  lassign $cut swire box keep_y1 keep_y2 end_y
+  set x1 [$box xMin]
+  set x2 [$box xMax]
+  set gone_y1 [expr {min($end_y, $keep_y1 == [$box yMin] ? $keep_y2 : $keep_y1)}]
+  set gone_y2 [expr {max($end_y, $keep_y1 == [$box yMin] ? $keep_y2 : $keep_y1)}]
+  foreach via [$swire getWires] {
+    if {[$via isVia] && [$via xMin] >= $x1 && [$via xMax] <= $x2 \
+        && [$via yMin] >= $gone_y1 && [$via yMax] <= $gone_y2} {
+      odb::dbSBox_destroy $via
+    }
+  }
+  odb::dbSBox_destroy $box
+  odb::dbSBox_create $swire $m5 $x1 $keep_y1 $x2 $keep_y2 STRIPE
+}
+puts "Supply straps cut back from partition pins: [llength $cuts]"

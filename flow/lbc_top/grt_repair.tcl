@@ -10,3 +10,8 @@ if {$hold_corner eq ""} {
   repair_design
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
+
+# Free SLVT cells for the setup repair that follows
+if {$hold_corner eq ""} {
+  allow_setup_vts
+}

@@ -3,6 +3,17 @@
 # Cells, macros and constraints
 set vts {LVT RVT SLVT}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *SDF* *ICG* DFFHQx4* *_ASAP7_75t_SL}
+# SLVT cells are left to setup repair on routed parasitics, where a VT swap
+# speeds a critical path without moving a wire. Clock cells and hold buffers
+# never use them.
+set setup_vts {SL}
+proc allow_setup_vts {} {
+  global dont_use setup_vts
+  foreach flavour $setup_vts {
+    unset_dont_use *_ASAP7_75t_$flavour
+  }
+  set_dont_use [lsearch -all -inline -not -regexp $dont_use "_ASAP7_75t_([join $setup_vts |])\$"]
+}
 set sdc constraints/lbc_top.func.sdc
 # The partition's views come from its placement unless PARTITION_VIEWS
 # names those of a later stage.
@@ -11,10 +22,12 @@ set macro_lefs [list \
   $kit_dir/lef/fakeregfile_128x64.lef \
   $kit_dir/lef/fakeregfile_64x64.lef \
   $partition_views/lbc_port.lef]
+# A session in shift mode reads the partition's shift views.
+set partition_mode [expr {[info exists ::env(MODE)] && $::env(MODE) eq "shift" ? "_shift" : ""}]
 set macro_libs [list \
   $kit_dir/lib/NLDM/fakeregfile_128x64.lib \
   $kit_dir/lib/NLDM/fakeregfile_64x64.lib \
-  $partition_views/lbc_port_CORNER.lib]
+  $partition_views/lbc_port${partition_mode}_CORNER.lib]
 
 # Die and bands, south to north, in rows of 0.27 um
 # Port strips are 141 rows (the partition's height), the channels between
