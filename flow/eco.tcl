@@ -2,14 +2,15 @@
 #
 # Reads the routed database and the parasitics that extraction wrote for
 # the routed level at this corner (SPEF), repairs setup (with slew and
-# capacitance), hold, or slew and capacitance alone, places the new and
-# resized cells, destroys the wires of every net whose pins moved, and routes
-# those nets again globally. With ROUTE=1 it then routes in detail, which
-# redoes the whole level's detailed routing, so the rounds before the last
-# leave that to it. Extraction runs
-# in a session of its own, since it drops the router's patches from the
-# database in memory. Nets that an earlier round changed keep the parasitics
-# of their routed form until the last round's detailed route.
+# capacitance), hold, or in a last round slew, capacitance and setup again
+# without removing buffers, places the new and resized cells, destroys the
+# wires of every net whose pins moved, and routes those nets again globally.
+# With ROUTE=1 it then routes in detail, which redoes the whole level's
+# detailed routing, so the rounds before the last leave that to it.
+# Extraction runs in a session of its own, since it drops the router's
+# patches from the database in memory. Nets that an earlier round changed
+# keep the parasitics of their routed form until the last round's detailed
+# route.
 
 set block $::env(BLOCK)
 set out $::env(OUT)
@@ -53,7 +54,7 @@ foreach inst [$block_db getInsts] {
 
 # Repair
 global_route -start_incremental
-if {$repair in {setup design}} {
+if {$repair in {setup last}} {
   # The test controls are released from case analysis for the slew repair,
   # as in the placement stage.
   unset_case_analysis [get_ports {scan_en test_mode}]
@@ -67,7 +68,7 @@ if {$repair eq "setup"} {
   repair_timing -setup -setup_margin 0 -repair_tns 100
 } elseif {$repair eq "hold"} {
   repair_timing -hold -hold_margin 5
-} elseif {$repair ne "design"} {
+} elseif {$repair ne "last"} {
   utl::error FLW 801 "Unknown repair '$repair'."
 }
 
@@ -110,12 +111,21 @@ proc upsize_slow_drivers {pins limit_ps} {
   }
   return $upsized
 }
-if {$repair eq "design"} {
+if {$repair eq "last"} {
   set clock_pins [get_pins -hierarchical */CLK]
   set data_pins [get_pins -hierarchical -filter "direction == input"]
   set data_limit [expr {0.9 * $::env(DATA_SLEW_PS)}]
   puts "Drivers upsized for data pins over $data_limit ps: [upsize_slow_drivers $data_pins $data_limit]"
   puts "Clock buffers upsized for clock pins over $::env(CLOCK_SLEW_PS) ps: [upsize_slow_drivers $clock_pins $::env(CLOCK_SLEW_PS)]"
+
+  # Repair setup once more, keeping the hold round's buffers
+  # The hold round reads the fast corner alone: with the slow one loaded
+  # too, the divided clocks' mixed latencies showed hold misses of 162 ps
+  # that a single corner does not have. So setup is repaired after it.
+  if {[llength [info procs allow_setup_vts]]} {
+    allow_setup_vts
+  }
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
 }
 detailed_placement
 check_placement -verbose

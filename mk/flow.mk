@@ -119,12 +119,13 @@ $(eval $(call route_stages,lbc_top,))
 # at FF, which routes the level again in detail. A last round repairs slew
 # and capacitance on the parasitics extracted after that route, upsizes the
 # buffers and inverters that still drive a pin over the slew limit (clock
-# pins over 60 ps at SS), and routes again only where it changed something.
+# pins over 60 ps at SS), repairs setup at SS again without removing hold
+# buffers, and routes again only where it changed something.
 key_eco_lbc_top := $(call content_key,flow/eco.tcl scripts/report_clocks.tcl,$(key_route_lbc_top))
 eco_command = sh -c '$(call openroad_command,$(1),$(2) CORNER=ss REPAIR=setup INPUT=5_route SPEF=5_route_ss.spef OUTPUT=5_eco ROUTE=0,eco) \
   && $(call openroad_command,$(1),$(2) $(route_env_$(1)) CORNER=ff REPAIR=hold INPUT=5_eco SPEF=5_route_ff.spef OUTPUT=5_eco ROUTE=1,eco) \
   && env $(call flow_env,$(1)) $(2) STAGE=5_eco PARASITICS=extracted CORNER=ss $(report_command) \
-  && $(call openroad_command,$(1),$(2) $(route_env_$(1)) CORNER=ss REPAIR=design CLOCK_SLEW_PS=60 DATA_SLEW_PS=320 INPUT=5_eco SPEF=5_eco_ss.spef OUTPUT=5_eco ROUTE=1,eco) \
+  && $(call openroad_command,$(1),$(2) $(route_env_$(1)) CORNER=ss REPAIR=last CLOCK_SLEW_PS=60 DATA_SLEW_PS=320 INPUT=5_eco SPEF=5_eco_ss.spef OUTPUT=5_eco ROUTE=1,eco) \
   && $(call stage_reports,$(1),5_eco,extracted,$(2))'
 $(eval $(call flow_stage,lbc_top,eco,5_eco.odb,$(stamp_route_lbc_top),$(call eco_command,lbc_top,$(stage_env_lbc_top))))
 
