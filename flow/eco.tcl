@@ -179,7 +179,30 @@ if {$::env(ROUTE) && $unrouted == 0} {
 } elseif {$::env(ROUTE)} {
   puts "ECO $repair at $corner: $unrouted nets to route in detail"
   set route_limit [expr {[info exists ::env(ROUTE_ITERATIONS)] ? [list -droute_end_iter $::env(ROUTE_ITERATIONS)] : {}}]
-  detailed_route -output_drc $out/reports/$::env(OUTPUT).drc.rpt -verbose 1 {*}$route_limit
+
+  # Route, clearing the nets of pins left without access
+  # The router can stop on a pin without an access point (DRT-1231) on a
+  # net that no repair touched, beside a new cell. That net's wire is
+  # destroyed and the route starts again.
+  set route_log $out/reports/$::env(OUTPUT).route_$repair.log
+  for {set attempt 1} {1} {incr attempt} {
+    set route_command [list detailed_route -output_drc $out/reports/$::env(OUTPUT).drc.rpt -verbose 1 {*}$route_limit]
+    if {![catch {tee -file $route_log $route_command} message]} {
+      break
+    }
+    set handle [open $route_log]
+    set text [read $handle]
+    close $handle
+    if {$attempt >= 6 || ![regexp {Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
+      error $message
+    }
+    set iterm [[$block_db findInst $inst_name] findITerm $pin_name]
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO $repair at $corner: no access point at $inst_name/$pin_name, net [$net getName] cleared, route attempt [expr {$attempt + 1}]"
+  }
 
   # Fill the rows again, as the route stage does
   filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*
