@@ -182,26 +182,37 @@ if {$::env(ROUTE) && $unrouted == 0} {
 
   # Route, clearing the nets of pins left without access
   # The router can stop on a pin without an access point (DRT-1231) on a
-  # net that no repair touched, beside a new cell. That net's wire is
-  # destroyed and the route starts again.
-  set route_log $out/reports/$::env(OUTPUT).route_$repair.log
-  for {set attempt 1} {1} {incr attempt} {
-    set route_command [list detailed_route -output_drc $out/reports/$::env(OUTPUT).drc.rpt -verbose 1 {*}$route_limit]
-    if {![catch {tee -file $route_log $route_command} message]} {
-      break
+  # net that no repair touched, beside a new cell. Routing again in the same
+  # session left 217 shorts between wires that it no longer changed, so the
+  # round notes the pin and exits with status 3, and the flow runs the round
+  # again from its input, destroying the wires of every noted pin's net too.
+  set clear_file $out/reports/$::env(OUTPUT).clear_$repair.txt
+  if {[file exists $clear_file]} {
+    set handle [open $clear_file]
+    foreach line [split [string trim [read $handle]] "\n"] {
+      lassign $line inst_name pin_name
+      set net [[[$block_db findInst $inst_name] findITerm $pin_name] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "ECO $repair at $corner: net [$net getName] of $inst_name/$pin_name cleared for access"
     }
+    close $handle
+  }
+  set route_log $out/reports/$::env(OUTPUT).route_$repair.log
+  set route_command [list detailed_route -output_drc $out/reports/$::env(OUTPUT).drc.rpt -verbose 1 {*}$route_limit]
+  if {[catch {tee -file $route_log $route_command} message]} {
     set handle [open $route_log]
     set text [read $handle]
     close $handle
-    if {$attempt >= 6 || ![regexp {Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
+    if {![regexp {Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
       error $message
     }
-    set iterm [[$block_db findInst $inst_name] findITerm $pin_name]
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "ECO $repair at $corner: no access point at $inst_name/$pin_name, net [$net getName] cleared, route attempt [expr {$attempt + 1}]"
+    set handle [open $clear_file a]
+    puts $handle [list $inst_name $pin_name]
+    close $handle
+    puts "ECO $repair at $corner: no access point at $inst_name/$pin_name, the round must run again"
+    exit 3
   }
 
   # Fill the rows again, as the route stage does

@@ -122,10 +122,14 @@ $(eval $(call route_stages,lbc_top,))
 # pins over 60 ps at SS), repairs setup at SS again without removing hold
 # buffers, and routes again only where it changed something.
 key_eco_lbc_top := $(call content_key,flow/eco.tcl scripts/report_clocks.tcl,$(key_route_lbc_top))
-eco_command = sh -c '$(call openroad_command,$(1),$(2) CORNER=ss REPAIR=setup INPUT=5_route SPEF=5_route_ss.spef OUTPUT=5_eco ROUTE=0,eco) \
-  && $(call openroad_command,$(1),$(2) $(route_env_$(1)) CORNER=ff REPAIR=hold INPUT=5_eco SPEF=5_route_ff.spef OUTPUT=5_eco ROUTE=1,eco) \
+# A round that exits with status 3 found a pin without access in detailed
+# routing and runs again, up to five times.
+eco_round = { $(1); status=$$$$?; for attempt in 2 3 4 5; do [ $$$$status -eq 3 ] || break; $(1); status=$$$$?; done; [ $$$$status -eq 0 ]; }
+eco_command = sh -c 'rm -f $(BUILD)/$(1)/reports/5_eco.clear_*.txt \
+  && $(call openroad_command,$(1),$(2) CORNER=ss REPAIR=setup INPUT=5_route SPEF=5_route_ss.spef OUTPUT=5_eco ROUTE=0,eco) \
+  && $(call eco_round,$(call openroad_command,$(1),$(2) $(route_env_$(1)) CORNER=ff REPAIR=hold INPUT=5_eco SPEF=5_route_ff.spef OUTPUT=5_eco ROUTE=1,eco)) \
   && env $(call flow_env,$(1)) $(2) STAGE=5_eco PARASITICS=extracted CORNER=ss $(report_command) \
-  && $(call openroad_command,$(1),$(2) $(route_env_$(1)) CORNER=ss REPAIR=last CLOCK_SLEW_PS=60 DATA_SLEW_PS=320 INPUT=5_eco SPEF=5_eco_ss.spef OUTPUT=5_eco ROUTE=1,eco) \
+  && $(call eco_round,$(call openroad_command,$(1),$(2) $(route_env_$(1)) CORNER=ss REPAIR=last CLOCK_SLEW_PS=60 DATA_SLEW_PS=320 INPUT=5_eco SPEF=5_eco_ss.spef OUTPUT=5_eco ROUTE=1,eco)) \
   && $(call stage_reports,$(1),5_eco,extracted,$(2))'
 $(eval $(call flow_stage,lbc_top,eco,5_eco.odb,$(stamp_route_lbc_top),$(call eco_command,lbc_top,$(stage_env_lbc_top))))
 
