@@ -90,12 +90,12 @@ proc upsize_slow_drivers {pins limit_ps} {
     }
     set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
     if {[llength $driver] == 1} {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_cells -of_objects $driver]
     }
   }
   set upsized 0
-  foreach name [dict keys $drivers] {
-    set inst [[ord::get_db_block] findInst $name]
+  dict for {name cell} $drivers {
+    set inst [sta::sta_to_db_inst $cell]
     if {$inst eq "NULL" || ![regexp {^((BUF|INV)x[0-9a-z]+)_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> size family flavour]} {
       puts "Slow pin driven by $name, which is no buffer or inverter"
       continue
@@ -116,7 +116,39 @@ if {$repair eq "last"} {
   set data_pins [get_pins -hierarchical -filter "direction == input"]
   set data_limit [expr {0.9 * $::env(DATA_SLEW_PS)}]
   puts "Drivers upsized for data pins over $data_limit ps: [upsize_slow_drivers $data_pins $data_limit]"
-  puts "Clock buffers upsized for clock pins over $::env(CLOCK_SLEW_PS) ps: [upsize_slow_drivers $clock_pins $::env(CLOCK_SLEW_PS)]"
+
+  # Give a far clock pin a leaf buffer of its own
+  # A register beside partition 1 hung on an inner node of the core band's
+  # tree, 80 um away, at 69 ps at the typical corner. A slow clock pin more
+  # than 20 um from the tree buffer that drives it gets a buffer beside it;
+  # a nearer one gets a larger driver. A register file gate's registers
+  # keep their gate.
+  set near_pins {}
+  set leaves 0
+  foreach pin $clock_pins {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $::env(CLOCK_SLEW_PS)} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set sink [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set source [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    lassign [$sink getLocation] sink_x sink_y
+    lassign [$source getLocation] source_x source_y
+    if {abs($sink_x - $source_x) + abs($sink_y - $source_y) <= 20000 || ![string match BUF* [[$source getMaster] getName]]} {
+      lappend near_pins $pin
+      continue
+    }
+    incr leaves
+    set leaf_name clk_leaf_eco_$leaves
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $pin] -location [list [expr {$sink_x / 1000.0}] [expr {$sink_y / 1000.0}]] \
+      -buffer_name $leaf_name -net_name ${leaf_name}_net
+    set leaf_driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    [sta::sta_to_db_net [get_nets -of_objects $pin]] setSigType CLOCK
+    puts "Leaf [get_full_name [get_cells -of_objects $leaf_driver]] for [get_full_name $pin] at [format %.1f $slew] ps"
+  }
+  puts "Leaf buffers added beside far clock pins over $::env(CLOCK_SLEW_PS) ps: $leaves"
+  puts "Clock buffers upsized for clock pins over $::env(CLOCK_SLEW_PS) ps: [upsize_slow_drivers $near_pins $::env(CLOCK_SLEW_PS)]"
 
   # Repair setup once more, keeping the hold round's buffers
   # The hold round reads the fast corner alone: with the slow one loaded

@@ -115,8 +115,9 @@ $(eval $(call flow_stage,lbc_top,place,3_place.odb,$(stamp_floorplan_lbc_top),$(
 $(eval $(call route_stages,lbc_top,))
 
 # ECO rounds on the routed top, each on the routed level's extracted
-# parasitics at one corner: setup with slew and capacitance at SS, then hold
-# at FF, which routes the level again in detail. A last round repairs slew
+# parasitics at one corner: setup with slew and capacitance at SS, hold in
+# shift mode at SS and FF, then hold at FF, which routes the level again in
+# detail. A last round repairs slew
 # and capacitance on the parasitics extracted after that route, upsizes the
 # buffers and inverters that still drive a pin over the slew limit (clock
 # pins over 60 ps at SS), repairs setup at SS again without removing hold
@@ -127,6 +128,8 @@ key_eco_lbc_top := $(call content_key,flow/eco.tcl scripts/report_clocks.tcl,$(k
 eco_round = { $(1); status=$$$$?; for attempt in 2 3 4 5; do [ $$$$status -eq 3 ] || break; $(1); status=$$$$?; done; [ $$$$status -eq 0 ]; }
 eco_command = sh -c 'rm -f $(BUILD)/$(1)/reports/5_eco.clear_*.txt \
   && $(call openroad_command,$(1),$(2) CORNER=ss REPAIR=setup INPUT=5_route SPEF=5_route_ss.spef OUTPUT=5_eco ROUTE=0,eco) \
+  && $(call openroad_command,$(1),$(2) MODE=shift CORNER=ss REPAIR=hold INPUT=5_eco SPEF=5_route_ss.spef OUTPUT=5_eco ROUTE=0,eco) \
+  && $(call openroad_command,$(1),$(2) MODE=shift CORNER=ff REPAIR=hold INPUT=5_eco SPEF=5_route_ff.spef OUTPUT=5_eco ROUTE=0,eco) \
   && $(call eco_round,$(call openroad_command,$(1),$(2) $(route_env_$(1)) CORNER=ff REPAIR=hold INPUT=5_eco SPEF=5_route_ff.spef OUTPUT=5_eco ROUTE=1,eco)) \
   && env $(call flow_env,$(1)) $(2) STAGE=5_eco PARASITICS=extracted CORNER=ss $(report_command) \
   && $(call eco_round,$(call openroad_command,$(1),$(2) $(route_env_$(1)) CORNER=ss REPAIR=last CLOCK_SLEW_PS=60 DATA_SLEW_PS=320 INPUT=5_eco SPEF=5_eco_ss.spef OUTPUT=5_eco ROUTE=1,eco)) \

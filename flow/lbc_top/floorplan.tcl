@@ -155,7 +155,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+set m7_pitch [expr {$macro_pitch / 2}]
+set m7_offset [expr {fmod($row_x + 3.0 - $core_margin, $m7_pitch)}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
@@ -171,7 +173,9 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # Join the SRAMs from M5 onto their M4 rails
 define_pdn_grid -name srams -macro -cells {fakeregfile_128x64 fakeregfile_64x64} -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 pdngen
 
 # Cut supply straps back from the partitions' M5 pins
