@@ -531,13 +531,23 @@ for {set round 0} {$round < 24} {incr round} {
   }
   refresh
 }
+# The register file's gates take their enables from clk_t2 registers, so
+# each also gets buffers until its clock pin is within 35 ps of those
+# registers; stopped at the first rule alone, the capture gate's pin came
+# 50.5 ps ahead of them at SS after routing (route-top3).
 set target [partition_arrival $insertion]
 foreach gate_name [dict keys [gate_sinks]] {
   set gate [$block_db findInst $gate_name]
   for {set round 0} {$round < 16} {incr round} {
     set mean [mean_arrival [tree_sinks [get_pins $gate_name/GCLK]]]
-    puts [format "Gate %s round %d: registers %.1f ps, partition registers %.1f ps" $gate_name $round $mean $target]
-    if {$target - $mean <= 8.0} {
+    set lead 0.0
+    if {[string match u_registers.* $gate_name]} {
+      set t2_mean [mean_arrival [tree_sinks [get_pins u_divider_t2.u_gate.u_cell/GCLK]]]
+      set lead [expr {$t2_mean - [get_property [get_pins $gate_name/CLK] arrival_max_rise]}]
+    }
+    puts [format "Gate %s round %d: registers %.1f ps, partition registers %.1f ps, clock pin %.1f ps ahead of clk_t2" \
+      $gate_name $round $mean $target $lead]
+    if {$target - $mean <= 8.0 && $lead <= 35.0} {
       break
     }
     buffer_loads [list [$gate findITerm CLK]] BUFx4_ASAP7_75t_L clk_gate_delay
