@@ -164,3 +164,114 @@ Second review
      - The AXI readies stay low until the phase is loaded, and a load that
        changes the phase lengthens the divided period and never shortens it.
      - ``phase``; divider proof (``make formal``)
+
+Closure findings
+----------------
+
+These came from reading the first complete layout of the top (run
+route-top2) against the targets, not from a review of the plan. Each was
+reproduced, fixed at its cause where a cause was found, and measured again.
+Runs are those of runs/README.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - serious
+     - The top's two shift-mode hold rounds added 1,024 and 274 buffers at
+       global route (route-top2). In those sessions the partitions were read
+       through their functional timing views, which time the rx and tx pins
+       against the partition's clock in shift mode too.
+     - The routed partition now has timing views of the shift mode, which
+       the top's shift sessions read. They have no arcs at the rx and tx
+       pins. In route-top3 the shift rounds added 0 (SS) and 284 (FF)
+       buffers, for the SRAMs' write pins (69, and 143 ahead of the gates
+       that feed them) and 64 scan inputs. The hold buffers at the
+       partitions' rx pins (1,191) are now added by the functional round,
+       since those pins need them in mode func. Hold repair still sees only
+       its own corner and mode, so the last ECO round repairs setup at SS
+       again without removing buffers.
+     - route-top3 (global route log, scripts/hold_buffers.tcl); sign-off
+       shift mode
+   * - C2
+     - serious
+     - rst_axi_n reached 110 registers through the test-mode bypass of its
+       synchronizer in mode shift, with hold misses of -61.5 ps at SS and
+       -36.6 ps at FF (route-top2).
+     - The test protocol holds both resets high for the whole shift. The
+       shift constraints say so by case analysis, and the scan shift check
+       reads the holds from them, drives them and checks them at the netlist
+       in every shift cycle.
+     - scan shift check and its self test; sign-off shift mode
+   * - C3
+     - serious
+     - Setup missed by 17.6 ps (hierarchical) and 101.8 ps (flat) from the
+       register file's burst gap in the north band, across ports 0 and 1, to
+       the flow SRAMs' write data (route-top2).
+     - The control register and its clock gate are fixed above the flow
+       SRAMs before global placement and freed for legalization. Setup at SS
+       after placement went from -2.3 to +25.1 ps.
+     - route-top3
+   * - C4
+     - moderate
+     - Flat setup at SS was 84 ps worse than the sign-off command's with
+       the partitions as views (route-top2).
+     - route-top2 was built on the partition's placement views, whose clock
+       latency and abstract differ from the routed partition's. Built on the
+       routed views, the top read -87.7 ps both flat and hierarchical
+       (flow of 5e7acf6, not recorded as a run). The flat functional
+       constraints also gave scan_out 444 ps where the top's give 200 ps,
+       and now match.
+     - flat-timing against signoff-lbc_top, route-top3
+   * - C5
+     - serious
+     - The register file's two clock gates sat ahead of trees of their own,
+       so their clock pins came 95.2 ps (SS) and 54.0 ps (FF) ahead of the
+       clk_t2 registers that launch their enables, against 50 ps
+       (route-top2).
+     - The two gates drive their registers directly, with no tree below
+       them, and are balanced by delay buffers ahead of their clock pins.
+     - flat-clocks, route-top3
+   * - C6
+     - serious
+     - The top's layout held the partition's placement abstract: 75 M6
+       markers in the partitions' edge bands, 2 LVS shorts, 2 nets on M8
+       (route-top2).
+     - The top is built on the routed partition's views from its floorplan
+       on. The M5 straps that abut partition 0's pins are cut in the
+       floorplan's grid. DRC, LVS, routing and macros pass.
+     - signoff-lbc_top, route-top3
+   * - C7
+     - serious
+     - Static drop of 3.69% (VDD) and 3.57% (VSS) at the SRAMs, against
+       2.5% on the top's grid (route-top2). About 1.7% of it lay in the M8
+       and M9 mesh at a 25 um pitch across the core band, where the SRAMs
+       draw most of the current; the partitions read 1.5% to 1.9%.
+     - M8 and M9 straps at a 12.5 um pitch.
+     - signoff-lbc_top, route-top3
+   * - C8
+     - moderate
+     - 7 pins over the 320 ps slew limit, up to 365 ps, on nets from one
+       buffer to three partitions' pins (route-top2). repair_design found
+       them on extracted parasitics and estimated its fixes without them,
+       so it changed nothing.
+     - A last ECO round on the parasitics extracted after the hold round's
+       route upsizes each buffer or inverter that drives a pin over 90% of
+       the limit at SS, and each clock buffer whose clock pins exceed 60 ps
+       at SS, then routes again.
+     - signoff-lbc_top, route-top3
+   * - C9
+     - minor
+     - SLVT was barred at both levels, while the requirements allow up to
+       32% of cells.
+     - SLVT cells are free to the top's setup repairs at global route and
+       in the ECO, where a VT swap speeds a critical path without moving a
+       wire, and never to clock or hold cells. The partition meets timing
+       without them.
+     - slvt check, route-top3

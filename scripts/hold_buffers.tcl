@@ -26,10 +26,14 @@ proc endpoint_class {iterm} {
   return "logic"
 }
 
+# FIRST and LAST bound the buffers' numbers, so that one repair round's
+# buffers can be counted apart; the rounds number theirs in order.
+set first [expr {[info exists ::env(FIRST)] ? $::env(FIRST) : 0}]
+set last [expr {[info exists ::env(LAST)] ? $::env(LAST) : 1e9}]
 set counts [dict create]
 set total 0
 foreach inst [$block getInsts] {
-  if {![string match hold* [$inst getName]]} {
+  if {![regexp {^hold(\d+)$} [$inst getName] -> number] || $number < $first || $number > $last} {
     continue
   }
   incr total
