@@ -10,86 +10,80 @@ records into a FIFO of two more. Every word leaves the block 11 clk_p2 cycles
 after it enters, and the end-of-packet word carries the frame's verdict. The
 block is built on ASAP7 for 1.125 GHz at the SS corner (0.63 V, 100 C).
 
-![lbc_top routed, after its ECO rounds, run route-top2](runs/images/lbc_top_final.png)
+![lbc_top routed, after its ECO rounds, run route-top3](runs/images/lbc_top_route-top3.png)
 
 The design is **not signed off**. Both levels are routed to GDS. The port
-partition (`lbc_port`) passes a whole run of the sign-off command in both
-modes (SIGNOFF PASS, run route2, again in the whole `make signoff` of
-route-top2). The top level (`lbc_top`) is routed with the router's 0
-violations, and its whole sign-off run ends in SIGNOFF OPEN: 22 checks pass
-and 7 are open (macros, routing, ir, drc, lvs, slack, electrical). It misses
-setup by 17.6 ps at SS (an estimate), some shift-mode hold, the slew limit on
-7 pins, the IR drop budget at the SRAMs, and has DRC and LVS errors in the
-partitions' edge bands and 2 nets on M8 (run route-top2). signoff/pending
-lists each with its figure.
+partition (`lbc_port`) passes the sign-off command in both modes (SIGNOFF
+PASS, run route2, again in route-top3's `make signoff` with the current
+locked limits). The top level (`lbc_top`) meets setup at SS in both modes,
+passes DRC, LVS, routing and macros, and ends in SIGNOFF FAIL with three
+open items and a stale record: hold in mode shift at the AXI inputs (-6.9 ps
+at SS), one clock pin at 68.9 ps of slew at TT against 60, and a VSS drop of
+2.544% against 2.5% (run route-top3). Flat timing across the hierarchy
+passes in both modes; the flat clock report misses one crossing pair by
+0.5 ps. signoff/pending and signoff/own-pending list each open item with
+its figure.
 
 ## Targets
 
-Figures come from the runs named; runs/README.rst gives each run's commit
-(737705f for route2, e6fa9e4 for route-top2) and runs/signoff.csv the
-recorded sign-off figures of both levels. Later commits change the flow
-(below) and have not been run through to GDS.
-Slack is worst over the level's clocks and modes, in ps. Figures that rest on
-the SRAM macros' typical-only view are estimates.
+Figures come from run route-top3 (commit 4857dc1 for the top's flow; the
+partition is route2's, 737705f, rebuilt identically from an empty folder).
+runs/README.rst and the run records give the details. Slack is worst over
+the level's clocks and modes, in ps. Figures that rest on the SRAM macros'
+typical-only view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput per port | at least 500 messages per 1,000 clk_p2 cycles | 500 | route2, route-top2 (bench `workload`) |
-| Latency west to east | at most 12 clk_p2 cycles, the same for every word | 11 on each port, spread 0 (RTL and final netlists) | route-top2 (`make signoff`, latency report) |
+| Throughput per port | at least 500 messages per 1,000 clk_p2 cycles | 500 | route-top3 (bench `workload`) |
+| Latency west to east | at most 12 clk_p2 cycles, the same for every word | 11 on each port, spread 0 (RTL and final netlists) | route-top3 (latency report) |
 | Setup at SS, lbc_port | no negative slack | +155.9 (func), +6,432 (shift) | route2, sign-off |
 | Hold at SS and FF, lbc_port | no negative slack | +22.8 at SS, +2.2 at FF (func); +0.6 at FF (shift) | route2, sign-off |
-| Setup at SS, lbc_top | no negative slack | -17.6 on 19 endpoints (sign-off, partitions as views); -101.8 on 28 endpoints flat (estimates) | route-top2 |
-| Hold at SS and FF, lbc_top | no negative slack | func met; shift -61.5 at SS and -36.6 at FF from rst_axi_n (sign-off); flat shift -33.2 at SS (estimates) | route-top2 |
-| Clock skew per clock | at most 100 ps across all partitions | flat, at SS: clk_core 77.0, clk_p2 53.0, clk_t2 4.0, clk_t4 13.5 | route-top2 (flat clock report) |
-| Insertion delay | 595 ps clk_core, 714 ps divided | flat, at SS: clk_core 493.5, clk_p2 505.5, clk_t2 451.0, clk_t4 435.0 | route-top2 (flat clock report) |
-| Crossing arrival at 2:1 and 4:1 paths | within 50 ps at SS and FF | all within 29 ps, except clk_t2 to the clk_core clock gates of the register file: 95.2 at SS, 54.0 at FF | route-top2 (flat clock report) |
-| SLVT share | at most 32% of cells | 0% (SLVT not used) | route-top2 (own check) |
-| Static IR drop | 3% per rail, shared 1.0% partition and 2.0% top | lbc_port 0.38%; top 3.69% VDD, 3.57% VSS at the SRAMs (estimates) | route2, route-top2 |
-| Size | about 115,000 cells planned | 117,840 in all: lbc_port 25,774 (four times), top 14,744 own cells | route-top2 (own check) |
-| Routing | no overflow, no DRC | lbc_port clean; top 0 router violations, 2 nets on M8, 75 DRC markers in the partitions' edge bands | route2, route-top2 |
+| Setup at SS, lbc_top | no negative slack | +1.5 (sign-off, partitions as views); +1.5 flat (estimates) | route-top3 |
+| Hold at SS and FF, lbc_top | no negative slack | func +6.2 at SS, +3.4 at FF; shift -6.9 at SS, -5.4 at FF at the AXI inputs (sign-off); flat: all met, shift +8.6 at SS, +2.2 at FF (estimates) | route-top3 |
+| Clock skew per clock | at most 100 ps across all partitions | flat, at SS: clk_core 85.0, clk_p2 52.9, clk_t2 3.2, clk_t4 13.4 | route-top3 (flat clock report) |
+| Insertion delay | 595 ps clk_core, 714 ps divided | flat, at SS: clk_core 496.1, clk_p2 508.2, clk_t2 443.6, clk_t4 450.0 | route-top3 (flat clock report) |
+| Crossing arrival at 2:1 and 4:1 paths | within 50 ps at SS and FF | all within 29.1 ps, except clk_t2 to the register file's capture gate: 50.5 at SS | route-top3 (flat clock report) |
+| SLVT share | at most 32% of cells | 0.02% (25 of 118,403) | route-top3 (own check) |
+| Static IR drop | 3% per rail: 0.5% in a partition, 2.5% on the top | lbc_port 0.38%; top 2.46% VDD, 2.544% VSS at the SRAMs (estimates) | route2, route-top3 |
+| Size | about 115,000 cells planned | 118,403 in all: lbc_port 25,774 (four times), top 15,307 | route-top3 (own check) |
+| Outline | lbc_port at most 7,400 um2, lbc_top at most 49,000 um2 | 7,310 and 47,038 | route2, route-top3 |
+| Routing | no overflow, no DRC | both levels clean: 0 overflow, 0 router violations, 0 DRC markers | route2, route-top3 |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the review table
-(doc/design_review.rst), the reference model, the two Murphi models, the RTL of
-both levels, the testbench (ten runs, all passing, 29 of 30 and 19 of 20
-mutants caught, 99.7% of lines and 98.0% of branches covered at the top,
-checked in CI), a k-induction proof of the clock dividers, constraints for
-modes func and shift, the port partition from synthesis to GDS, signed off
-(route2), and the top from synthesis to GDS (route-top2). `make signoff` runs
-end to end: both levels to GDS, the sign-off command on each, the own checks
-on the final databases (four-state start-up, scan shift through all 20
-chains, SLVT share: all pass), flat timing, the flat clock report and the
-latency report.
+(doc/design_review.rst, with the closure findings C1 to C9), the reference
+model, the two Murphi models, the RTL of both levels, the testbench (ten runs,
+all passing, 29 of 30 and 19 of 20 mutants caught, 99.7% of lines and 98.0%
+of branches covered at the top, checked in CI), a k-induction proof of the
+clock dividers, constraints for modes func and shift, the port partition from
+synthesis to GDS, signed off (route2), and the top from synthesis to GDS
+(route-top3). `make signoff` runs end to end: both levels to GDS, the
+sign-off command on each, the own checks on the final databases (four-state
+start-up, scan shift through all 20 chains with both resets held, SLVT
+share: all pass), flat timing, the flat clock report and the latency report.
 
 RTL freeze: the RTL is frozen at e1c98ed, from which both levels are built to
 GDS. A later change to it needs a reason from a report, a review or a failing
-test. What stays open is layout and constraints.
+test. No change has been made since.
 
-Open (run route-top2, signoff/pending and signoff/own-pending):
+Open (run route-top3, signoff/pending and signoff/own-pending):
 
-* The top's layout holds the partition's abstract from its placement, whose
-  obstructions leave a 0.9 um band along the partition's lower edge open; top
-  M6 wires there break M6 rules against the partition's straps (75 DRC
-  markers), and the sign-off command reports the abstract's difference. The
-  top's floorplan and placement now read the routed views (the commit after
-  e6fa9e4; the placed top then holds the routed abstract), but the top has
-  not been built to GDS from them yet. A try that blocked the band with
-  routing obstructions in the ECO round still had 691 router violations after
-  two iterations, most of them shorts on M5 and M6, and was stopped and not
-  kept.
-* LVS: 2 shorts, not yet traced.
-* 2 nets on M8 from the ECO round's incremental global route. The ECO's
-  detailed route now keeps to M7 (the commit after e6fa9e4, not yet run).
-* Setup at SS -17.6 ps on 19 endpoints (flat -101.8 ps), mostly paths from
-  the register file in the north band to the SRAMs' write data across two
-  partitions. Shift-mode hold from rst_axi_n to its synchronizer, and on
-  shift paths after the global route's shift-mode hold rounds, which also
-  cost the functional setup slack about 100 ps there.
-* Slew over the limit on 7 pins (343 ps against 320).
-* Static IR drop at the SRAMs, 3.69% and 3.57% against 2.0%.
-* The clk_t2 to clk_core crossing arrival at the register file's two clock
-  gates, 95.2 ps at SS against 50.
+* Hold in mode shift from the top's AXI inputs, -6.9 ps at SS (sign-off
+  command; the flat run meets it, since it refers the inputs to a mean
+  clock arrival that includes the partitions' registers).
+* One clock pin, beside partition 1, at 68.9 ps of slew at TT against 60.
+* Static IR drop on VSS, 2.544% against 2.5%, at an SRAM with no VSS strap
+  on M7 above it.
+* The capture gate's crossing arrival, 50.5 ps at SS against 50.
+* The sign-off record (runs/signoff.csv) still holds route-top2's figures.
+* One `make signoff` from an empty build folder has not been run; the
+  partition has been built from an empty folder and matched route2.
+
+The commits after route-top3 add two ECO rounds for hold in mode shift, a
+leaf buffer for a far clock pin, M5 and M7 straps over every SRAM and a
+tighter balance of the register file's gates; they have not yet been run to
+GDS.
 
 Two mutants survive: the configuration bridge's use of the AXI reset and one
 partition's boundary reset feeding only the divider reload (tb/plan.rst).
@@ -111,7 +105,7 @@ read in place from `$FLOW_HOME/platforms/asap7`.
 | `make place-lbc_port`, `make place-lbc_top` | Synthesis, floorplan and placement of a level; the top's waits for the routed partition's views |
 | `make check-floorplan-lbc_top` | Holds a placed level to the floorplan and scan targets |
 | `make own-checks` | The project's own checks: four-state start-up simulation, scan shift through every chain, SLVT share (`make own-checks-selftest` shows each failing on its bad input) |
-| `make eco-lbc_top` | The top's ECO rounds on its routed database: setup with slew and capacitance at SS, hold at FF, on extracted parasitics, then detailed routing again |
+| `make eco-lbc_top` | The top's ECO rounds on its routed database, on extracted parasitics: setup with slew and capacitance at SS, hold in mode shift at SS and FF, hold at FF with detailed routing, then slew, far clock pins and setup again with a last detailed route |
 | `make final-lbc_port`, `make final-lbc_top` | A level to its final database, netlist, SPEF and GDS |
 | `make signoff` | Every level to GDS, `signoff run` on each, then the own checks on the final databases, flat timing, the flat clock report (skew, insertion, crossing arrival) and the latency report; `make signoff-selftest` shows each own script failing on its bad input |
 | `make flow-gates-selftest` | Shows each flow gate stopping on a bad input (a constraint that matches nothing, an unconstrained endpoint, an illegal macro, a broken supply grid) |
