@@ -1,0 +1,19 @@
+# Hand-off views and reports of the built levels
+
+HANDOFF_OUT ?= $(BUILD)/handoff
+HANDOFF_COMMIT ?= handoff
+
+# Constraints of each level and mode, written whole from the final database
+handoff_sdc = env BLOCK=$(1) OUT=$(BUILD)/$(1) MODE=$(2) SDC_OUT=$(BUILD)/$(1)/handoff_$(2).sdc $(stage_env_$(1)) \
+  $(OPENROAD) -no_init -exit scripts/handoff_sdc.tcl > $(BUILD)/$(1)/handoff_$(2).log 2>&1 \
+  || { tail -20 $(BUILD)/$(1)/handoff_$(2).log; echo "HANDOFF FAIL: constraints of $(1) in mode $(2)"; exit 1; }
+
+# The views and reports come from the databases and the sign-off run in
+# the build folder; run make signoff first.
+.PHONY: handoff
+handoff:
+	$(call handoff_sdc,lbc_port,func)
+	$(call handoff_sdc,lbc_port,shift)
+	$(call handoff_sdc,lbc_top,func)
+	$(call handoff_sdc,lbc_top,shift)
+	$(OWN_PYTHON) scripts/handoff.py --build $(BUILD) --out $(HANDOFF_OUT) --commit $(HANDOFF_COMMIT) --signoff $(SIGNOFF_OUT)

@@ -108,6 +108,7 @@ read in place from `$FLOW_HOME/platforms/asap7`.
 | `make eco-lbc_top` | The top's ECO rounds on its routed database, on extracted parasitics: setup with slew and capacitance at SS, hold in mode shift at SS and FF, hold at FF with detailed routing, then slew, far clock pins and setup again with a last detailed route |
 | `make final-lbc_port`, `make final-lbc_top` | A level to its final database, netlist, SPEF and GDS |
 | `make signoff` | Every level to GDS, `signoff run` on each, then the own checks on the final databases, flat timing, the flat clock report (skew, insertion, crossing arrival) and the latency report; `make signoff-selftest` shows each own script failing on its bad input |
+| `make handoff` | After `make signoff`: the hand-off views into build/handoff/ (each level's database, GDS, netlist, SPEF and whole SDC of both modes; the partition's abstract and timing views of both modes at SS, TT and FF; the clock, flat timing and latency reports; a manifest with sizes and SHA-256), and their text views into handoff/ |
 | `make flow-gates-selftest` | Shows each flow gate stopping on a bad input (a constraint that matches nothing, an unconstrained endpoint, an illegal macro, a broken supply grid) |
 
 `build/` is where every stage writes its database and reports. A stage is
