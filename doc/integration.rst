@@ -5,8 +5,8 @@ Gilgit-LBC is one hard block, 200.016 um wide and 235.17 um tall, with its
 ingress ports on the west edge, its egress ports and event records on the east
 edge, and its clock, resets, AXI4-Lite, radio time and scan ports on the north
 edge. No pin is on the south edge. The block routes signals up to M7 and takes
-its supplies on an M8 and M9 mesh at a pitch of 25 um, with supply pins on M9
-for bump sites at a pitch of 50 um. Every port and register is listed in
+its supplies on an M8 and M9 mesh at a pitch of 12.5 um, with supply pins on
+M9 for bump sites at a pitch of 50 um. Every port and register is listed in
 Gilgit-LBC interface, and the function, clocks and resets are specified in
 Gilgit-LBC specification.
 
@@ -15,7 +15,19 @@ Clock and phase pulse
 
 Connect ``clk_core`` (1.125 GHz) from the clock controller. The pin is at the
 middle of the north edge. In mode shift the clock controller passes the
-tester's scan_clk (100 MHz) on the same pin.
+tester's scan_clk (100 MHz) on the same pin. Plan for an insertion delay of
+up to 595 ps from the pin to the registers on clk_core and up to 714 ps on
+the divided clocks, the block's targets. Measured in run route-top3, flat
+across the hierarchy:
+
+=========== =============== =============== ==========
+Clock       Insertion, SS   Insertion, FF   Skew, SS
+=========== =============== =============== ==========
+clk_core    411.2 to 496.1  250.2 to 303.0  85.0
+clk_p2      455.3 to 508.2  272.3 to 313.7  52.9
+clk_t2      440.4 to 443.6  252.7 to 255.6  3.2
+clk_t4      436.6 to 450.0  252.3 to 265.2  13.4
+=========== =============== =============== ==========
 
 ``div_sync`` must be a pulse of exactly one clk_core cycle, launched from a
 register in the clock controller with an external delay of at most 400 ps.
@@ -159,8 +171,8 @@ Port           Dir   Width  Use
 ============== ===== ====== =======================================================
 
 All scan ports are on the north edge. Chains 4k to 4k+3 run through port
-partition k, and chains 16 to 19 through the top. In placement run placement1
-(Runs) each partition's chains hold 1,595, 1,595, 1,595 and 1,592 flops and
+partition k, and chains 16 to 19 through the top. In run route-top3 (Runs)
+each partition's chains hold 1,595, 1,595, 1,595 and 1,592 flops and
 the top's chains 550, 550, 550 and 547. Every scan flop inverts the shifted
 data, so a chain of odd length returns the pattern inverted. The four flops of
 the reset synchronizers are not in any chain. In mode shift you must hold
@@ -168,36 +180,80 @@ the reset synchronizers are not in any chain. In mode shift you must hold
 mode and a reset that moved during shift would reach their registers
 unsynchronized.
 
+Hierarchy
+---------
+
+The top holds the four port partitions as hard macros and reads each through
+its abstract (LEF) and its timing views (Liberty). Both come from the routed
+partition: the abstract blocks every layer that the partition uses, and the
+timing views model the registers behind the partition's divider on
+``clk_core``, with the partition's clock tree as the clock pin's insertion
+delay (307.1 ps at SS). The top defines clk_p2_0 to clk_p2_3 on the
+partitions' clock pins. Views of mode func serve sign-off at every corner,
+and views written from the shift constraints serve the top's own
+shift-mode repair, since the functional views time the partition's rx and
+tx pins in mode shift too. Flat timing across the hierarchy reads both
+levels' final netlists and parasitics.
+
+Power
+-----
+
+======== ====================================================================
+Layer    Grid of the top
+======== ====================================================================
+M1, M2   Rails along the rows, 0.018 um wide
+M5       Straps 0.12 um wide at 5.4 um in the top's own area, and at 1.08 um
+         over each SRAM, joined to the SRAMs' M4 rails
+M6       Straps 0.288 um wide at 5.4 um in the top's own area
+M7       Straps 0.544 um wide at 8.136 um (half the SRAM pitch, so that a VDD
+         and a VSS strap lie over every SRAM), joined to the partitions' M6
+         supply pins
+M8, M9   Straps 1.6 um wide at 12.5 um; the supply pins are the M9 straps
+======== ====================================================================
+
+The static drop budget of 3% per rail is shared as 0.5% inside a partition and
+2.5% on the top's grid, with every SRAM macro taken at its Liberty power plus
+3 mW. Sign-off feeds each rail over its M9 pins.
+
+======================= =========== =========== ===============================
+Figure                  VDD         VSS         Run
+======================= =========== =========== ===============================
+Drop inside lbc_port    0.38%       --          route2
+Drop on the top         2.46%       2.544%      route-top3, at the SRAMs
+======================= =========== =========== ===============================
+
+The power on the sign-off workload is 9.71 mW for one partition (route2) and
+152.24 mW for the top, 144.6 mW of it in the twelve SRAM macros (route-top3).
+These top figures are estimates, because the SRAMs have a typical view only.
+The drop figures of route-top3 came before the M5 straps over the SRAMs and
+the M7 pitch of 8.136 um.
+
 Hand-off views
 --------------
 
-.. list-table::
-   :header-rows: 1
+``make handoff``, run after ``make signoff``, writes into build/handoff/:
 
-   * - View
-     - Level
-     - Made by
-     - Notes
-   * - Netlist (build/LEVEL/1_synth.v)
-     - ``lbc_port``, ``lbc_top``
-     - ``make synth-lbc_port``, ``make synth-lbc_top``
-     - Synthesized netlist. The scan flops, chains and repair buffers are
-       added in the flow and exist only in the placed database for now.
-   * - LEF (build/lbc_port/lbc_port.lef)
-     - ``lbc_port``
-     - ``make views-lbc_port``
-     - Abstract of the placed partition, with its occupied layers blocked
-   * - Liberty (build/lbc_port/lbc_port_SS.lib, \_TT.lib, \_FF.lib)
-     - ``lbc_port``
-     - ``make views-lbc_port``
-     - Timing model of the placed partition at each corner. Registers behind
-       the divider are modelled on clk_core, and the level above defines
-       clk_p2 on the partition's clock pin.
-   * - SDC
-     - ``lbc_port``, ``lbc_top``
-     - (in the repository)
-     - One file per level and mode, as listed above
+* for each level, the final database, GDS, netlist and SPEF (one set of
+  extraction rules serves every corner) and the constraints of both modes,
+  written whole from the final database, so that they need neither
+  constraints/lbc_common.sdc nor the sign-off installation's helper;
+* for ``lbc_port``, the abstract LEF and the timing views of both modes at SS,
+  TT and FF, as the top reads them;
+* the clock report (skew, insertion delay and crossing arrival at SS and FF),
+  the flat timing summary and the latency report, as the own scripts print
+  them;
+* a manifest of every file with its size and SHA-256.
 
-The LEF and Liberty views of ``lbc_top``, GDS and SPEF are not built yet. GDS
-and SPEF come with routing, which the flow does not run yet, and the views of
-the partition will then be rebuilt from its routed database.
+It copies the text views (LEF, Liberty, SDC, reports and manifest) into
+handoff/ in the repository, each with a first line that names its generator.
+
+What is not signed off
+----------------------
+
+In run route-top3 the partition signs off and the top does not. The top
+misses hold in mode shift at its AXI inputs by 6.9 ps at SS (in the sign-off
+command; flat timing meets it), one clock pin exceeds the clock slew limit
+of 60 ps at the typical corner (68.9 ps), the drop on VSS is 2.544% against
+2.5%, and the capture gate of the register file sees a crossing arrival of
+50.5 ps against 50 ps at SS. The block's README gives the state of the
+latest run.
