@@ -17,3 +17,9 @@ handoff:
 	$(call handoff_sdc,lbc_top,func)
 	$(call handoff_sdc,lbc_top,shift)
 	$(OWN_PYTHON) scripts/handoff.py --build $(BUILD) --out $(HANDOFF_OUT) --commit $(HANDOFF_COMMIT) --signoff $(SIGNOFF_OUT)
+
+# The hand-off must fail on a build folder without the final databases.
+.PHONY: handoff-selftest
+handoff-selftest:
+	$(call expect_failure,handoff_missing_database,$(OWN_PYTHON) scripts/handoff.py --build tests/cases/no_such_build --out $(SELFTEST_BUILD)/handoff --commit $(SELFTEST_BUILD)/handoff_commit --signoff $(SIGNOFF_OUT),"FAIL tests/cases/no_such_build/lbc_port/6_final.odb is missing or empty" "^HANDOFF FAIL")
+	@echo "HANDOFF SELFTEST PASS"

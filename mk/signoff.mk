@@ -130,7 +130,7 @@ signoff:
 # Self tests of the own scripts
 # Each must fail on its bad input with the expected message.
 SELFTEST_BUILD = $(BUILD)/scripts/selftest
-SIGNOFF_SELFTESTS := own-checks-selftest flat-timing-selftest flat-clocks-selftest latency-report-selftest
+SIGNOFF_SELFTESTS := own-checks-selftest flat-timing-selftest flat-clocks-selftest latency-report-selftest handoff-selftest
 
 signoff-selftest:
 	@mkdir -p $(SELFTEST_BUILD)
