@@ -30,6 +30,13 @@ if {[info exists ::env(MODE)]} {
   set sdc constraints/$block.$::env(MODE).sdc
 }
 read_constraints $sdc
+# Free the scan enable in mode shift
+# Sign-off times the data pins of the scan flops in mode shift too, and
+# found hold misses of up to 6.9 ps from the AXI inputs there (route-top3).
+# With scan_en held at 1 this session would see none of them.
+if {[info exists ::env(MODE)] && $::env(MODE) eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 set_dont_use $dont_use
 set_kit_rc
 read_spef $out/$::env(SPEF)
