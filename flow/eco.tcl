@@ -30,12 +30,14 @@ if {[info exists ::env(MODE)]} {
   set sdc constraints/$block.$::env(MODE).sdc
 }
 read_constraints $sdc
-# Free the scan enable in mode shift
-# Sign-off times the data pins of the scan flops in mode shift too, and
-# found hold misses of up to 6.9 ps from the AXI inputs there (route-top3).
-# With scan_en held at 1 this session would see none of them.
+# Free the test mode in mode shift
+# The timer passes no clock edge through a clock gate whose test enable is
+# held at 1, so with test_mode held the registers behind the dividers and the
+# register file's gates go untimed here. Sign-off times them, and found hold
+# misses of up to 6.9 ps from the AXI inputs to clk_t2 registers
+# (route-top3).
 if {[info exists ::env(MODE)] && $::env(MODE) eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
 }
 set_dont_use $dont_use
 set_kit_rc
