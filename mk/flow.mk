@@ -136,6 +136,17 @@ eco_command = sh -c 'rm -f $(BUILD)/$(1)/reports/5_eco.clear_*.txt \
   && $(call stage_reports,$(1),5_eco,extracted,$(2))'
 $(eval $(call flow_stage,lbc_top,eco,5_eco.odb,$(stamp_route_lbc_top),$(call eco_command,lbc_top,$(stage_env_lbc_top))))
 
+# A hold round at FF after the ECO's last round
+# The leaf buffers that the last round puts beside far clock pins delay
+# their registers, and in route-top4 that left 3 hold misses at FF, up to
+# -16.4 ps. This round repairs them on the parasitics extracted after that
+# round and routes again.
+key_eco_hold_lbc_top := $(call content_key,flow/eco.tcl scripts/report_clocks.tcl,$(key_eco_lbc_top) hold ff)
+eco_hold_command = sh -c 'rm -f $(BUILD)/$(1)/reports/5_eco_hold.clear_*.txt \
+  && $(call eco_round,$(call openroad_command,$(1),$(2) $(route_env_$(1)) CORNER=ff REPAIR=hold INPUT=5_eco SPEF=5_eco_ff.spef OUTPUT=5_eco_hold ROUTE=1,eco)) \
+  && $(call stage_reports,$(1),5_eco_hold,extracted,$(2))'
+$(eval $(call flow_stage,lbc_top,eco_hold,5_eco_hold.odb,$(stamp_eco_lbc_top),$(call eco_hold_command,lbc_top,$(stage_env_lbc_top))))
+
 # Layout pictures of the placed levels
 define flow_image
 .PHONY: image-$(1)
