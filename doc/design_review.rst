@@ -196,9 +196,22 @@ Runs are those of runs/README.rst.
        partitions' rx pins (1,191) are now added by the functional round,
        since those pins need them in mode func. Hold repair still sees only
        its own corner and mode, so the last ECO round repairs setup at SS
-       again without removing buffers.
-     - route-top3 (global route log, scripts/hold_buffers.tcl); sign-off
-       shift mode
+       again without removing buffers. The flow's shift sessions also held
+       test_mode at 1, at which the timer passes no clock edge through a
+       clock gate, so the registers behind the dividers went untimed there
+       while sign-off timed them (hold misses of up to 6.9 ps from the AXI
+       inputs in route-top3). The ECO's two shift rounds free test_mode;
+       in route-top4 they found 59 and 166 endpoints and added 115 and 173
+       buffers. These are functional data pins of scan flops, which the
+       scan enable ignores in shift, so they are not shift paths in the
+       strict sense; sign-off times them and the flat shift run, with
+       test_mode free as well, meets them. In route-top4 the sign-off
+       command still reports -4.5 ps at FF at 306 partition rx pins, which
+       it times through the functional views in mode shift; flat shift
+       timing meets hold there (+1.8 ps), so the item stays in
+       signoff/pending and no functional path is padded for it.
+     - route-top3 and route-top4 (global route and ECO logs,
+       scripts/hold_buffers.tcl); sign-off shift mode
    * - C2
      - serious
      - rst_axi_n reached 110 registers through the test-mode bypass of its
@@ -237,7 +250,14 @@ Runs are those of runs/README.rst.
        (route-top2).
      - The two gates drive their registers directly, with no tree below
        them, and are balanced by delay buffers ahead of their clock pins.
-     - flat-clocks, route-top3
+       That left 50.5 ps at SS (route-top3), so each gate now also gets
+       delay buffers until its clock pin is within 35 ps of the clk_t2
+       registers on global-route parasitics: 44.1 ps at SS in route-top4.
+       The capture gate's registers then came 69.4 ps after the clk_t4
+       registers whose radio time they capture. The gate drives them in
+       about 70 ps, so it cannot meet both clocks; a shorter drive from the
+       gate to its registers is still to be built.
+     - flat-clocks, route-top3, route-top4
    * - C6
      - serious
      - The top's layout held the partition's placement abstract: 75 M6
@@ -253,8 +273,12 @@ Runs are those of runs/README.rst.
        2.5% on the top's grid (route-top2). About 1.7% of it lay in the M8
        and M9 mesh at a 25 um pitch across the core band, where the SRAMs
        draw most of the current; the partitions read 1.5% to 1.9%.
-     - M8 and M9 straps at a 12.5 um pitch.
-     - signoff-lbc_top, route-top3
+     - M8 and M9 straps at a 12.5 um pitch took the drop to 2.46% (VDD)
+       and 2.544% (VSS, at an SRAM with no VSS strap on M7 above it)
+       (route-top3). M7 straps at half the SRAM pitch, so that both rails
+       lie over every SRAM, and M5 straps at 1.08 um over each SRAM then
+       took it to 1.03%.
+     - signoff-lbc_top, route-top3, route-top4
    * - C8
      - moderate
      - 7 pins over the 320 ps slew limit, up to 365 ps, on nets from one
@@ -264,8 +288,12 @@ Runs are those of runs/README.rst.
      - A last ECO round on the parasitics extracted after the hold round's
        route upsizes each buffer or inverter that drives a pin over 90% of
        the limit at SS, and each clock buffer whose clock pins exceed 60 ps
-       at SS, then routes again.
-     - signoff-lbc_top, route-top3
+       at SS, then routes again. A slow clock pin far from its tree buffer
+       gets a leaf buffer beside it; in route-top4 four registers got one,
+       which cleared the clock slew limit but moved one port register 68 ps
+       from the mean arrival (limit 44.4 ps), and a hold round at FF after
+       it repaired the hold misses that the later clock left.
+     - signoff-lbc_top, route-top3, route-top4
    * - C9
      - minor
      - SLVT was barred at both levels, while the requirements allow up to

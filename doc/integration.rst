@@ -17,16 +17,16 @@ Connect ``clk_core`` (1.125 GHz) from the clock controller. The pin is at the
 middle of the north edge. In mode shift the clock controller passes the
 tester's scan_clk (100 MHz) on the same pin. Plan for an insertion delay of
 up to 595 ps from the pin to the registers on clk_core and up to 714 ps on
-the divided clocks, the block's targets. Measured in run route-top3, flat
+the divided clocks, the block's targets. Measured in run route-top4, flat
 across the hierarchy:
 
 =========== =============== =============== ==========
 Clock       Insertion, SS   Insertion, FF   Skew, SS
 =========== =============== =============== ==========
-clk_core    411.2 to 496.1  250.2 to 303.0  85.0
-clk_p2      455.3 to 508.2  272.3 to 313.7  52.9
-clk_t2      440.4 to 443.6  252.7 to 255.6  3.2
-clk_t4      436.6 to 450.0  252.3 to 265.2  13.4
+clk_core    416.4 to 505.7  243.7 to 306.7  89.3
+clk_p2      455.3 to 509.7  273.8 to 315.0  54.5
+clk_t2      465.4 to 469.1  267.2 to 270.9  3.7
+clk_t4      430.6 to 452.5  248.3 to 266.3  21.9
 =========== =============== =============== ==========
 
 ``div_sync`` must be a pulse of exactly one clk_core cycle, launched from a
@@ -171,7 +171,7 @@ Port           Dir   Width  Use
 ============== ===== ====== =======================================================
 
 All scan ports are on the north edge. Chains 4k to 4k+3 run through port
-partition k, and chains 16 to 19 through the top. In run route-top3 (Runs)
+partition k, and chains 16 to 19 through the top. In run route-top4 (Runs)
 each partition's chains hold 1,595, 1,595, 1,595 and 1,592 flops and
 the top's chains 550, 550, 550 and 547. Every scan flop inverts the shifted
 data, so a chain of odd length returns the pattern inverted. The four flops of
@@ -219,14 +219,12 @@ The static drop budget of 3% per rail is shared as 0.5% inside a partition and
 Figure                  VDD         VSS         Run
 ======================= =========== =========== ===============================
 Drop inside lbc_port    0.38%       --          route2
-Drop on the top         2.46%       2.544%      route-top3, at the SRAMs
+Drop on the top         0.99%       1.03%       route-top4
 ======================= =========== =========== ===============================
 
 The power on the sign-off workload is 9.71 mW for one partition (route2) and
-152.24 mW for the top, 144.6 mW of it in the twelve SRAM macros (route-top3).
+152.11 mW for the top, 144.6 mW of it in the twelve SRAM macros (route-top4).
 These top figures are estimates, because the SRAMs have a typical view only.
-The drop figures of route-top3 came before the M5 straps over the SRAMs and
-the M7 pitch of 8.136 um.
 
 Hand-off views
 --------------
@@ -250,10 +248,10 @@ handoff/ in the repository, each with a first line that names its generator.
 What is not signed off
 ----------------------
 
-In run route-top3 the partition signs off and the top does not. The top
-misses hold in mode shift at its AXI inputs by 6.9 ps at SS (in the sign-off
-command; flat timing meets it), one clock pin exceeds the clock slew limit
-of 60 ps at the typical corner (68.9 ps), the drop on VSS is 2.544% against
-2.5%, and the capture gate of the register file sees a crossing arrival of
-50.5 ps against 50 ps at SS. The block's README gives the state of the
-latest run.
+In run route-top4 the partition signs off and the top does not. The
+sign-off command reports hold in mode shift at FF 4.5 ps short at the
+partitions' rx pins, which it times through the functional views (flat shift
+timing meets hold there), and one port register 68.0 ps from the mean clock
+arrival against 44.4 ps. The flat clock report finds the clk_t4 to clk_core
+crossing arrival at 69.4 ps at SS against 50 ps. The block's README gives
+the state of the latest run.

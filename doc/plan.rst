@@ -704,14 +704,16 @@ Power grid
      - Rails along the rows in the top's own area
    * - M5
      - Straps 0.12 um wide at a pitch of 5.4 um
-     - Straps in the top's own area, joined down to the SRAMs' M4 rails
+     - Straps in the top's own area, and at a pitch of 1.08 um over each
+       SRAM, joined down to its M4 rails and up to M6
    * - M6
      - Straps 0.288 um wide at a pitch of 5.4 um, which are the supply pins
      - Straps in the top's own area
    * - M7
      - None
-     - Straps 0.544 um wide at a pitch of 10.8 um over the whole die, joined
-       to the partitions' M6 straps
+     - Straps 0.544 um wide at a pitch of 8.136 um (half the SRAM pitch, so
+       that a VDD and a VSS strap lie over every SRAM) over the whole die,
+       joined to the partitions' M6 straps
    * - M8, M9
      - None
      - Mesh of straps 1.6 um wide at a pitch of 12.5 um, supply pins on M9
@@ -721,7 +723,9 @@ drop of 3% per rail is shared as 0.5% inside a partition and 2.5% in the top
 grid. Each SRAM macro is taken at its Liberty power plus 3 mW. At a pitch of
 25 um the M8 and M9 mesh dropped about 1.7% across the core band, where the
 SRAMs draw most of the current (run route-top2), so it was made twice as
-dense. M8 and M9 carry no signals.
+dense. M8 and M9 carry no signals. That left 2.544% on VSS at an SRAM with
+no VSS strap on M7 above it (run route-top3); with the M5 and M7 straps above
+every SRAM the drop is 1.03% (run route-top4).
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -764,7 +768,12 @@ divider gate on the trunk's repeater. Each divider gate's output gets a tree
 of its own. The register file's two gates drive their registers directly,
 because their enables come from clk_t2 registers and a gate's clock pin must
 arrive within 50 ps of those registers, as its own registers do. With a tree
-below it, a gate's clock pin came 95 ps ahead of them (run route-top2). clk_t4's registers lie in
+below it, a gate's clock pin came 95 ps ahead of them (run route-top2). Each
+gate gets delay buffers ahead of its clock pin until its registers reach the
+partitions' target and its clock pin lies within 35 ps of clk_t2's
+registers. The capture gate's registers then come about 70 ps after its
+clock pin, and so after the clk_t4 registers whose radio time they take
+(run route-top4). clk_t4's registers lie in
 both bands, so a buffer beside its gate drives the core band's part, and a
 second one drives the root of the north part, which the tree builder moves
 into the north band. The hand-built trunks are routed at double spacing.

@@ -32,6 +32,9 @@ route-top3 lbc_top      global rt  see rec.  -143.1 -928.6 +9.7      --    0    
 route-top3 lbc_top      routed     see rec.  -78.3  -257.0 -1.8      0     0          router's own count
 route-top3 lbc_top      ECO        see rec.  +1.5   0      +2.9      0     --         router's own count
 route-top3 lbc_top      sign-off   see rec.  +1.5   0      -5.4      0     --         2,004 own cells, 16 macros
+route-top4 lbc_top      routed     see rec.  -40.2  -89.4  -2.3      0     0          router's own count
+route-top4 lbc_top      ECO        see rec.  +0.3   0      +5.2      0     --         after the hold stage
+route-top4 lbc_top      sign-off   see rec.  +0.3   0      -4.5      0     --         1,946 own cells, 16 macros
 ========== ============ ========== ========= ====== ====== ========= ===== ========== ===============================
 
 Runs marked f756834 were made with the scripts of that commit before it was
@@ -46,11 +49,11 @@ route-top2's sign-off row is the sign-off command's, with the partitions as
 their timing views: hold is the worst over both modes (shift mode at FF),
 and DRC counts the deck's markers on the GDS.
 
-route-top3's sign-off row is the sign-off command's in the same way (hold
-in shift mode at FF; -6.9 ps at SS). Its global route figure is the stage
+route-top3's and route-top4's sign-off rows are the sign-off command's in
+the same way (hold in shift mode at FF; route-top3 -6.9 ps at SS). Its global route figure is the stage
 report's, on the stage's own global-route parasitics.
 
 Records: placement1.rst, grt-trial1.rst, grt-top2.rst, cts-route1.rst,
 cts-top1.rst, cts-top2.rst, route2.rst, route-top1.rst, route-top2.rst,
-route-top3.rst. Sign-off figures of each recorded whole run are in
+route-top3.rst, route-top4.rst. Sign-off figures of each recorded whole run are in
 signoff.csv.

@@ -10,23 +10,23 @@ records into a FIFO of two more. Every word leaves the block 11 clk_p2 cycles
 after it enters, and the end-of-packet word carries the frame's verdict. The
 block is built on ASAP7 for 1.125 GHz at the SS corner (0.63 V, 100 C).
 
-![lbc_top routed, after its ECO rounds, run route-top3](runs/images/lbc_top_route-top3.png)
+![lbc_top routed, after its ECO rounds, run route-top4](runs/images/lbc_top_route-top4.png)
 
 The design is **not signed off**. Both levels are routed to GDS. The port
 partition (`lbc_port`) passes the sign-off command in both modes (SIGNOFF
-PASS, run route2, again in route-top3's `make signoff` with the current
+PASS, run route2, again in route-top4's `make signoff` with the current
 locked limits). The top level (`lbc_top`) meets setup at SS in both modes,
-passes DRC, LVS, routing and macros, and ends in SIGNOFF FAIL with three
-open items and a stale record: hold in mode shift at the AXI inputs (-6.9 ps
-at SS), one clock pin at 68.9 ps of slew at TT against 60, and a VSS drop of
-2.544% against 2.5% (run route-top3). Flat timing across the hierarchy
-passes in both modes; the flat clock report misses one crossing pair by
-0.5 ps. signoff/pending and signoff/own-pending list each open item with
-its figure.
+functional hold, IR drop, DRC, LVS, routing and macros, and ends in SIGNOFF
+OPEN with two open items: hold in mode shift at FF at the partitions' rx
+pins (-4.5 ps; flat timing meets it), and one port register 68.0 ps from the
+mean clock arrival against 44.4 (run route-top4). Flat timing across the
+hierarchy passes in both modes; the flat clock report misses the clk_t4 to
+clk_core crossing arrival by up to 19.4 ps. signoff/pending and
+signoff/own-pending list each open item with its figure.
 
 ## Targets
 
-Figures come from run route-top3 (commit 4857dc1 for the top's flow; the
+Figures come from run route-top4 (commit 35ec8c5 for the top's flow; the
 partition is route2's, 737705f, rebuilt identically from an empty folder).
 runs/README.rst and the run records give the details. Slack is worst over
 the level's clocks and modes, in ps. Figures that rest on the SRAM macros'
@@ -34,20 +34,20 @@ typical-only view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput per port | at least 500 messages per 1,000 clk_p2 cycles | 500 | route-top3 (bench `workload`) |
-| Latency west to east | at most 12 clk_p2 cycles, the same for every word | 11 on each port, spread 0 (RTL and final netlists) | route-top3 (latency report) |
+| Throughput per port | at least 500 messages per 1,000 clk_p2 cycles | 500 | route-top4 (bench `workload`) |
+| Latency west to east | at most 12 clk_p2 cycles, the same for every word | 11 on each port, spread 0 (RTL and final netlists) | route-top4 (latency report) |
 | Setup at SS, lbc_port | no negative slack | +155.9 (func), +6,432 (shift) | route2, sign-off |
 | Hold at SS and FF, lbc_port | no negative slack | +22.8 at SS, +2.2 at FF (func); +0.6 at FF (shift) | route2, sign-off |
-| Setup at SS, lbc_top | no negative slack | +1.5 (sign-off, partitions as views); +1.5 flat (estimates) | route-top3 |
-| Hold at SS and FF, lbc_top | no negative slack | func +6.2 at SS, +3.4 at FF; shift -6.9 at SS, -5.4 at FF at the AXI inputs (sign-off); flat: all met, shift +8.6 at SS, +2.2 at FF (estimates) | route-top3 |
-| Clock skew per clock | at most 100 ps across all partitions | flat, at SS: clk_core 85.0, clk_p2 52.9, clk_t2 3.2, clk_t4 13.4 | route-top3 (flat clock report) |
-| Insertion delay | 595 ps clk_core, 714 ps divided | flat, at SS: clk_core 496.1, clk_p2 508.2, clk_t2 443.6, clk_t4 450.0 | route-top3 (flat clock report) |
-| Crossing arrival at 2:1 and 4:1 paths | within 50 ps at SS and FF | all within 29.1 ps, except clk_t2 to the register file's capture gate: 50.5 at SS | route-top3 (flat clock report) |
-| SLVT share | at most 32% of cells | 0.02% (25 of 118,403) | route-top3 (own check) |
-| Static IR drop | 3% per rail: 0.5% in a partition, 2.5% on the top | lbc_port 0.38%; top 2.46% VDD, 2.544% VSS at the SRAMs (estimates) | route2, route-top3 |
-| Size | about 115,000 cells planned | 118,403 in all: lbc_port 25,774 (four times), top 15,307 | route-top3 (own check) |
-| Outline | lbc_port at most 7,400 um2, lbc_top at most 49,000 um2 | 7,310 and 47,038 | route2, route-top3 |
-| Routing | no overflow, no DRC | both levels clean: 0 overflow, 0 router violations, 0 DRC markers | route2, route-top3 |
+| Setup at SS, lbc_top | no negative slack | +0.3 (sign-off, partitions as views); +0.3 flat (estimates) | route-top4 |
+| Hold at SS and FF, lbc_top | no negative slack | func +22.8 at SS, +5.2 at FF; shift +22.9 at SS, -4.5 at FF at the partitions' rx pins (sign-off); flat: all met, shift +22.8 at SS, +1.8 at FF (estimates) | route-top4 |
+| Clock skew per clock | at most 100 ps across all partitions | flat, at SS: clk_core 89.3, clk_p2 54.5, clk_t2 3.7, clk_t4 21.9 | route-top4 (flat clock report) |
+| Insertion delay | 595 ps clk_core, 714 ps divided | flat, at SS: clk_core 505.7, clk_p2 509.7, clk_t2 469.1, clk_t4 452.5 | route-top4 (flat clock report) |
+| Crossing arrival at 2:1 and 4:1 paths | within 50 ps at SS and FF | within 44.1 ps, except clk_t4 to clk_core: 69.4 at SS and 54.3 at FF, at the register file's time_high registers and one register behind an ECO leaf buffer | route-top4 (flat clock report) |
+| SLVT share | at most 32% of cells | 0.01% (9 of 117,642) | route-top4 (own check) |
+| Static IR drop | 3% per rail: 0.5% in a partition, 2.5% on the top | lbc_port 0.38%; top 0.99% VDD, 1.03% VSS (estimates) | route2, route-top4 |
+| Size | about 115,000 cells planned | 117,642 in all: lbc_port 25,774 (four times), top 14,546 | route-top4 (own check) |
+| Outline | lbc_port at most 7,400 um2, lbc_top at most 49,000 um2 | 7,310 and 47,038 | route2, route-top4 |
+| Routing | no overflow, no DRC | both levels clean: 0 overflow, 0 router violations, 0 DRC markers | route2, route-top4 |
 
 ## What is closed and what is open
 
@@ -58,32 +58,34 @@ all passing, 29 of 30 and 19 of 20 mutants caught, 99.7% of lines and 98.0%
 of branches covered at the top, checked in CI), a k-induction proof of the
 clock dividers, constraints for modes func and shift, the port partition from
 synthesis to GDS, signed off (route2), and the top from synthesis to GDS
-(route-top3). `make signoff` runs end to end: both levels to GDS, the
+(route-top4). `make signoff` runs end to end: both levels to GDS, the
 sign-off command on each, the own checks on the final databases (four-state
 start-up, scan shift through all 20 chains with both resets held, SLVT
 share: all pass), flat timing, the flat clock report and the latency report.
+runs/signoff.csv holds route-top4's recorded figures.
 
 RTL freeze: the RTL is frozen at e1c98ed, from which both levels are built to
 GDS. A later change to it needs a reason from a report, a review or a failing
 test. No change has been made since.
 
-Open (run route-top3, signoff/pending and signoff/own-pending):
+Open (run route-top4, signoff/pending and signoff/own-pending):
 
-* Hold in mode shift from the top's AXI inputs, -6.9 ps at SS (sign-off
-  command; the flat run meets it, since it refers the inputs to a mean
-  clock arrival that includes the partitions' registers).
-* One clock pin, beside partition 1, at 68.9 ps of slew at TT against 60.
-* Static IR drop on VSS, 2.544% against 2.5%, at an SRAM with no VSS strap
-  on M7 above it.
-* The capture gate's crossing arrival, 50.5 ps at SS against 50.
-* The sign-off record (runs/signoff.csv) still holds route-top2's figures.
-* One `make signoff` from an empty build folder has not been run; the
-  partition has been built from an empty folder and matched route2.
-
-The commits after route-top3 add two ECO rounds for hold in mode shift, a
-leaf buffer for a far clock pin, M5 and M7 straps over every SRAM and a
-tighter balance of the register file's gates; they have not yet been run to
-GDS.
+* Hold in mode shift at FF at the partitions' rx pins, -4.5 ps on 306
+  endpoints, in the sign-off command only. It reads the partitions through
+  their functional views in mode shift too, where those pins meet scan flops
+  that the scan enable holds on scan data; flat timing, which sees the flops,
+  meets hold (+1.8 ps). No functional path is padded for it.
+* One port register (`rsp_transit[1]`) 68.0 ps from the mean clock arrival
+  at SS against 44.4 ps, behind a leaf buffer that the ECO added for its
+  clock slew.
+* The clk_t4 to clk_core crossing arrival: 69.4 ps at SS and 54.3 ps at FF
+  against 50, at the register file's `time_high` registers, which the
+  capture gate's balance against clk_t2 made late, and behind the same leaf
+  buffer.
+* One `make signoff` from an empty build folder. The partition was rebuilt
+  from empty folders twice and matched route2; the top has not been.
+* The hand-off (`make handoff` is written and tried) and release 1.0 wait for
+  a run that signs off.
 
 Two mutants survive: the configuration bridge's use of the AXI reset and one
 partition's boundary reset feeding only the divider reload (tb/plan.rst).
