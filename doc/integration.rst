@@ -244,6 +244,12 @@ Hand-off views
 
 It copies the text views (LEF, Liberty, SDC, reports and manifest) into
 handoff/ in the repository, each with a first line that names its generator.
+``make signoff`` writes the text views alone (``make handoff-views``) before
+it runs the sign-off command, whose ``rebuilt`` check then holds the
+committed partition views and constraints in handoff/lbc_port/ equal to the
+ones just built. The top's constraints name clock-tree pins as reference pins
+of their port budgets, which move with every layout, so they are committed
+for reading and held by the manifest, not by that check.
 
 What is not signed off
 ----------------------

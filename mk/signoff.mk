@@ -94,7 +94,7 @@ latency-report:
 # Every step runs, except that nothing is judged on a layout that failed
 # to build. A step of the own scripts that fails and is listed under its
 # own name in signoff/own-pending counts as open.
-SIGNOFF_STEPS := final-lbc_port final-lbc_top signoff-lbc_port signoff-lbc_top own-checks \
+SIGNOFF_STEPS := final-lbc_port final-lbc_top handoff-views signoff-lbc_port signoff-lbc_top own-checks \
   flat-sessions flat-timing flat-clocks latency-report
 SIGNOFF_STEP_SETTINGS := CHECK_STAGE=6_final CHECK_FLOW=final FLAT_REUSE=1
 

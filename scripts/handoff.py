@@ -78,9 +78,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True, type=Path)
     parser.add_argument("--out", required=True, type=Path)
-    parser.add_argument("--commit", required=True, type=Path,
+    parser.add_argument("--commit", type=Path,
                         help="folder of the committed text views")
-    parser.add_argument("--signoff", required=True, type=Path)
+    parser.add_argument("--signoff", type=Path)
+    parser.add_argument("--views-only", action="store_true",
+                        help="write only the text views, which the sign-off runs compare")
     args = parser.parse_args()
 
     try:
@@ -89,17 +91,14 @@ def main():
             shutil.rmtree(out)
         out.mkdir(parents=True)
 
-        # Databases, streams, netlists and parasitics of each level
-        # One set of extraction rules serves every corner, so one SPEF does.
+        # Constraints of each level and mode, as written from the final database
         for level in LEVELS:
             source = args.build / level
-            for name in ("6_final.odb", "6_final.gds", "6_final.v", "6_final.spef"):
-                copy_binary(source / name, out / level / f"{level}{Path(name).suffix}")
             for mode in MODES:
                 written = source / f"handoff_{mode}.sdc"
                 copy_text(written, out / level / f"{level}.{mode}.sdc",
                           f"constraints/{level}.{mode}.sdc on the final {level}")
-            say(f"{level}: database, GDS, netlist, SPEF and the constraints of both modes")
+        say("constraints of both levels in both modes")
 
         # The partition's abstract and timing views, as the top reads them
         views = args.build / "lbc_port" / "5_route"
@@ -109,6 +108,19 @@ def main():
                 name = f"lbc_port{mode}_{corner}.lib"
                 copy_text(views / name, out / "lbc_port" / name, "the routed lbc_port")
         say("lbc_port: abstract and timing views of both modes at SS, TT and FF")
+        if args.views_only:
+            print("HANDOFF VIEWS PASS", flush=True)
+            return 0
+        if args.signoff is None or args.commit is None:
+            raise RuntimeError("the whole hand-off needs --signoff and --commit")
+
+        # Databases, streams, netlists and parasitics of each level
+        # One set of extraction rules serves every corner, so one SPEF does.
+        for level in LEVELS:
+            source = args.build / level
+            for name in ("6_final.odb", "6_final.gds", "6_final.v", "6_final.spef"):
+                copy_binary(source / name, out / level / f"{level}{Path(name).suffix}")
+            say(f"{level}: database, GDS, netlist and SPEF")
 
         # Reports of the own scripts on the same databases
         flat = args.build / "scripts" / "flat"

@@ -55,3 +55,17 @@ output_ns = [0.0, 0.71]
 name = "tx_*"
 modes = ["func"]
 output_ns = [0.0, 0.71]
+
+# The committed hand-off views equal the ones that make signoff writes
+# from this build (make handoff-views) before the sign-off runs.
+[[rebuilt]]
+committed = "handoff/lbc_port/lbc_port.lef"
+built = "build/handoff/lbc_port/lbc_port.lef"
+
+[[rebuilt]]
+committed = "handoff/lbc_port/*.lib"
+built = "build/handoff/lbc_port/*.lib"
+
+[[rebuilt]]
+committed = "handoff/lbc_port/*.sdc"
+built = "build/handoff/lbc_port/*.sdc"

@@ -209,7 +209,12 @@ foreach inst [$block_db getInsts] {
     continue
   }
   if {[string match u_registers.* [$inst getName]]} {
-    $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+    # The capture gate's registers take radio_time from clk_t4 while its
+    # enable comes from clk_t2, so the gate's own delay lies between the
+    # two crossings. Its 32 registers span 35 um: ICGx4 took 51 ps from
+    # clock pin to output at SS there, ICGx8DC 32 (route-top4).
+    set gate_master [expr {[$inst getName] eq "u_registers.u_capture_gate.u_cell" ? "ICGx8DC_ASAP7_75t_L" : "ICGx4_ASAP7_75t_L"}]
+    $inst swapMaster [[ord::get_db] findMaster $gate_master]
     puts "Gate [$inst getName] drives [expr {[llength [$net getITerms]] - 1}] registers directly"
   } else {
     lappend tree_nets [$net getName]
@@ -223,6 +228,69 @@ estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30
+
+# Give far registers a leaf of their own
+# The builder hung four response registers beside partition 1 on an inner
+# node of the north tree, 120 to 130 um away, and some leaves reach
+# registers 40 to 70 um away. After routing those clock pins broke the slew
+# limit, and the ECO's buffer beside them made them 70 ps late (route-top4).
+# Registers more than 40 um from their tree buffer get a buffer beside
+# them, at the level of that buffer's leaves: on the buffer's own net when
+# it drives other buffers, else on the net that feeds it. Registers within
+# 30 um of each other share one.
+set far_groups [dict create]
+foreach inst [$block_db getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set driver [driver_inst [$clock_pin getNet]]
+  if {$driver eq "" || ![string match clkbuf* [$driver getName]]} {
+    continue
+  }
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+  if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) > 40000} {
+    dict lappend far_groups [$driver getName] $clock_pin
+  }
+}
+set far_leaves 0
+dict for {driver_name pins} $far_groups {
+  set driver [$block_db findInst $driver_name]
+  set inner 0
+  foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set inner 1
+    }
+  }
+  while {[llength $pins]} {
+    lassign [[lindex $pins 0] getAvgXY] found seed_x seed_y
+    set group {}
+    set rest {}
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {abs($pin_x - $seed_x) + abs($pin_y - $seed_y) <= 30000} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    set pins $rest
+    set leaf [buffer_loads $group BUFx4_ASAP7_75t_L clk_far_leaf]
+    if {!$inner} {
+      set feed [[$driver findITerm A] getNet]
+      [$leaf findITerm A] disconnect
+      connect_pin $leaf A $feed
+    }
+    incr far_leaves
+    puts "Far leaf [$leaf getName] for [llength $group] registers of $driver_name ([expr {$inner ? "inner" : "leaf"}])"
+  }
+}
+puts "Far leaves: $far_leaves"
 
 # Hang each SRAM clock pin on the nearest free leaf
 # A leaf is a tree buffer that drives register clock pins directly.
@@ -555,6 +623,105 @@ foreach gate_name [dict keys [gate_sinks]] {
   }
 }
 
+# Bring late far leaves forward
+# A far leaf lies at the end of a long wire from its tree buffer: fed from
+# the north tree's inner node, the response registers beside partition 1
+# came 57 ps after the free trees' mean on global-route parasitics (the
+# first run with far leaves). A far leaf whose registers lie more than 15 ps
+# after the target is fed from one level higher up the tree in each round,
+# until none is or its feed is no tree buffer's.
+for {set round 0} {$round < 3} {incr round} {
+  set moved 0
+  foreach leaf [$block_db getInsts] {
+    if {![string match clk_far_leaf* [$leaf getName]]} {
+      continue
+    }
+    set sinks [tree_sinks [get_pins [$leaf getName]/Y]]
+    if {![llength $sinks]} {
+      continue
+    }
+    set mean [mean_arrival $sinks]
+    set driver [driver_inst [[$leaf findITerm A] getNet]]
+    if {$mean - $target <= 15.0 || $driver eq "" || ![string match clkbuf* [$driver getName]]} {
+      continue
+    }
+    set upper [[$driver findITerm A] getNet]
+    [$leaf findITerm A] disconnect
+    connect_pin $leaf A $upper
+    incr moved
+    puts [format "Far leaf %s: registers at %.1f ps, fed from %s" [$leaf getName] $mean [$upper getName]]
+  }
+  puts "Far round $round: moved $moved leaves"
+  if {!$moved} {
+    break
+  }
+  refresh
+}
+
+# Hold back the capture gate's clk_t4 launches
+# Its registers sample radio_time, whose registers were the earliest of
+# clk_t4 (431 ps against a mean of 445 at SS, route-top4), so they came
+# 69 ps after them while the gate's clock pin stood 24 ps ahead of the
+# clk_t2 registers that launch its enable. The leaves that clock those
+# radio_time registers get a small buffer each round until the gate's
+# registers lie no more than 35 ps after them.
+proc startpoint_pins {pins} {
+  set starts {}
+  foreach pin [get_fanin -to $pins -startpoints_only -flat] {
+    lappend starts [get_full_name $pin]
+  }
+  return $starts
+}
+set t4_sinks [dict create]
+foreach pin [tree_sinks [get_pins u_divider_t4.u_gate.u_cell/GCLK]] {
+  dict set t4_sinks [get_full_name $pin] $pin
+}
+set capture_pins [tree_sinks [get_pins u_registers.u_capture_gate.u_cell/GCLK]]
+set capture_data {}
+foreach pin $capture_pins {
+  foreach cell_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
+    if {[get_property $cell_pin lib_pin_name] eq "D"} {
+      lappend capture_data $cell_pin
+    }
+  }
+}
+set t4_launch {}
+foreach name [startpoint_pins $capture_data] {
+  if {[dict exists $t4_sinks $name]} {
+    lappend t4_launch [dict get $t4_sinks $name]
+  }
+}
+puts "Capture gate: [llength $capture_pins] registers, [llength $t4_launch] clk_t4 launches"
+for {set round 0} {$round < 4 && [llength $t4_launch]} {incr round} {
+  set latest 0.0
+  foreach pin $capture_pins {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  set leaves [dict create]
+  set earliest 1e9
+  foreach pin $t4_launch {
+    set arrival [get_property $pin arrival_max_rise]
+    set earliest [expr {min($earliest, $arrival)}]
+    if {$latest - $arrival > 35.0} {
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      dict set leaves [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  puts [format "Capture round %d: registers up to %.1f ps, clk_t4 launches from %.1f ps, %d leaves to hold back" \
+    $round $latest $earliest [dict size $leaves]]
+  if {![dict size $leaves]} {
+    break
+  }
+  foreach leaf_name [dict keys $leaves] {
+    set leaf [$block_db findInst $leaf_name]
+    if {$leaf eq "NULL" || ![string match BUF* [[$leaf getMaster] getName]]} {
+      continue
+    }
+    buffer_loads [list [$leaf findITerm A]] BUFx2_ASAP7_75t_L ${leaf_name}_delay
+  }
+  refresh
+}
+
 # Hold back the early leaves
 # A leaf whose sinks arrive more than 20 ps ahead of the target gets one
 # small buffer ahead of it in each round. A buffer that also drives other
@@ -569,6 +736,13 @@ for {set round 0} {$round < 3} {incr round} {
   dict for {leaf_name pins} $groups {
     set leaf [$block_db findInst $leaf_name]
     if {$leaf eq "NULL" || ![string match BUF* [[$leaf getMaster] getName]]} {
+      continue
+    }
+    # The engine's SRAMs launch the top's longest paths: their reads feed
+    # the stage-1 compares. Held back by 44 ps, symbol0's read missed setup
+    # at SS by 148 ps on global-route parasitics, so their clocks are left
+    # early, and hold at their inputs is repaired on the data side.
+    if {[string match clk_sram_u_engine.* $leaf_name]} {
       continue
     }
     set inner 0

@@ -14,3 +14,14 @@ set_global_routing_layer_adjustment M8 1.0
 # port 0 to 29 registers took 790 ps of slew), and each incremental route
 # after a hold round moved the worst setup slack by up to 80 ps.
 set grt_options {-critical_nets_percentage 30 -resistance_aware}
+
+# Let the hold rounds' routes pass a few blocked gcells
+# Each hold round of the global route stage routes again from its input.
+# After the third round's buffers, 7 gcells with no capacity at the
+# partitions' edges on M6 and M7 held one net each, and the stage stopped
+# there (a run of this flow with the engine's SRAM clocks left early). The
+# first route of the stage must still be clean; the detailed router resolves
+# such gcells, and the route stage stops on any violation that it leaves.
+if {[info exists ::env(INPUT)] && $::env(INPUT) eq "5_1_grt"} {
+  lappend grt_options -allow_congestion
+}
