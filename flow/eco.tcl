@@ -87,7 +87,27 @@ if {$repair eq "setup"} {
 # from one buffer to three partitions' pins. It also leaves clock nets
 # alone, while sign-off holds clock pins to 60 ps at the typical corner,
 # where the slew is about 0.9 times that at SS. A buffer or inverter that
-# drives a pin over its limit at SS moves one size up.
+# drives a pin over its limit at SS moves one size up. So does a logic cell
+# or register, to the next whole size of its family and flavour: left
+# alone, an AND gate's load read 320.3 ps against 320 in sign-off (a trial
+# of commit 4bd2ee8).
+proc next_whole_size {master_name} {
+  if {![regexp {^([A-Z][A-Za-z0-9]*?)x([0-9]+)_(ASAP7_75t_[A-Z]+)$} $master_name -> base size flavour]} {
+    return ""
+  }
+  set best ""
+  set best_size 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp "^${base}x(\[0-9\]+)_${flavour}\$" [$master getName] -> other]
+          && $other > $size && ($best eq "" || $other < $best_size)} {
+        set best [$master getName]
+        set best_size $other
+      }
+    }
+  }
+  return $best
+}
 proc upsize_slow_drivers {pins limit_ps} {
   set sizes(BUF) {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12 BUFx16f BUFx24}
   set sizes(INV) {INVx1 INVx2 INVx3 INVx4 INVx6 INVx8 INVx11 INVx13}
@@ -105,8 +125,20 @@ proc upsize_slow_drivers {pins limit_ps} {
   set upsized 0
   dict for {name cell} $drivers {
     set inst [sta::sta_to_db_inst $cell]
-    if {$inst eq "NULL" || ![regexp {^((BUF|INV)x[0-9a-z]+)_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> size family flavour]} {
-      puts "Slow pin driven by $name, which is no buffer or inverter"
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      puts "Slow pin driven by $name, which is no cell"
+      continue
+    }
+    if {![regexp {^((BUF|INV)x[0-9a-z]+)_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> size family flavour]} {
+      set larger [next_whole_size [[$inst getMaster] getName]]
+      if {$larger eq ""} {
+        puts "Slow pin driven by $name, which has no larger size here"
+        continue
+      }
+      puts "Slow pin driven by $name: [[$inst getMaster] getName] to $larger"
+      $inst setPlacementStatus PLACED
+      $inst swapMaster [[ord::get_db] findMaster $larger]
+      incr upsized
       continue
     }
     set index [lsearch $sizes($family) $size]
