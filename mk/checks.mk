@@ -75,13 +75,15 @@ fourstate-selftest:
 	fi
 
 # Scan shift simulation through every chain
+# The top reads the routed partition's views, as its flow stages do; the
+# placement views are not built by make signoff.
 
 SCAN_BUILD = $(CHECKS_BUILD)/scan
 
 define scan_shift
 .PHONY: scan-shift-$(1)
 scan-shift-$(1): $(if $(CHECK_FLOW),$(CHECK_FLOW)-$(1))
-	$(OWN_PYTHON) tests/scan/scan_shift.py --block $(1) --db $$(call SCAN_DB,$(1)) --out $(BUILD)/$(1) \
+	env $$(stage_env_$(1)) $(OWN_PYTHON) tests/scan/scan_shift.py --block $(1) --db $$(call SCAN_DB,$(1)) --out $(BUILD)/$(1) \
 	  --partition-db $$(PARTITION_DB) --partition-out $(BUILD)/lbc_port --work $(SCAN_BUILD)/$(1)
 endef
 
