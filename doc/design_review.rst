@@ -208,8 +208,13 @@ Runs are those of runs/README.rst.
        test_mode free as well, meets them. In route-top4 the sign-off
        command still reports -4.5 ps at FF at 306 partition rx pins, which
        it times through the functional views in mode shift; flat shift
-       timing meets hold there (+1.8 ps), so the item stays in
-       signoff/pending and no functional path is padded for it.
+       timing meets hold there (+1.8 ps), so the item stayed in
+       signoff/pending and no functional path was padded for it. In
+       route-top5 the sign-off command met it (+4.2 ps at FF) after the
+       functional FF round's buffers, and the row was dropped; the command
+       still reads one view per corner in every mode (its mode variables do
+       not reach a macro's Liberty paths), so flat shift timing remains the
+       check of the partitions' shift paths at the top.
      - route-top3 and route-top4 (global route and ECO logs,
        scripts/hold_buffers.tcl); sign-off shift mode
    * - C2
@@ -254,10 +259,12 @@ Runs are those of runs/README.rst.
        delay buffers until its clock pin is within 35 ps of the clk_t2
        registers on global-route parasitics: 44.1 ps at SS in route-top4.
        The capture gate's registers then came 69.4 ps after the clk_t4
-       registers whose radio time they capture. The gate drives them in
-       about 70 ps, so it cannot meet both clocks; a shorter drive from the
-       gate to its registers is still to be built.
-     - flat-clocks, route-top3, route-top4
+       registers whose radio time they capture, since the gate (ICGx4) took
+       51 ps from clock pin to output. It is now ICGx8DC (32 ps), and the
+       tree stage holds back the radio_time registers' leaves while the
+       gate's registers lie more than 35 ps after them. In route-top5 every
+       2:1 and 4:1 pair lies within 34.6 ps at SS and 22.2 ps at FF.
+     - flat-clocks, route-top3, route-top4, route-top5
    * - C6
      - serious
      - The top's layout held the partition's placement abstract: 75 M6
@@ -292,8 +299,15 @@ Runs are those of runs/README.rst.
        gets a leaf buffer beside it; in route-top4 four registers got one,
        which cleared the clock slew limit but moved one port register 68 ps
        from the mean arrival (limit 44.4 ps), and a hold round at FF after
-       it repaired the hold misses that the later clock left.
-     - signoff-lbc_top, route-top3, route-top4
+       it repaired the hold misses that the later clock left. The tree
+       stage now gives every register more than 40 um from its tree buffer
+       a leaf at the level of that buffer's leaves, fed from higher up the
+       tree while late; in route-top5 no clock pin needed an ECO leaf, the
+       port register skew was 22.4 ps and the clock slew 39.8 ps. One data
+       pin read 320.3 ps there, behind an OR3x1 that the round listed and
+       left, so the round now also moves a logic cell or register to the
+       next whole size of its family (9c878c6).
+     - signoff-lbc_top, route-top3, route-top4, route-top5
    * - C9
      - minor
      - SLVT was barred at both levels, while the requirements allow up to

@@ -17,16 +17,16 @@ Connect ``clk_core`` (1.125 GHz) from the clock controller. The pin is at the
 middle of the north edge. In mode shift the clock controller passes the
 tester's scan_clk (100 MHz) on the same pin. Plan for an insertion delay of
 up to 595 ps from the pin to the registers on clk_core and up to 714 ps on
-the divided clocks, the block's targets. Measured in run route-top4, flat
+the divided clocks, the block's targets. Measured in run route-top5, flat
 across the hierarchy:
 
 =========== =============== =============== ==========
 Clock       Insertion, SS   Insertion, FF   Skew, SS
 =========== =============== =============== ==========
-clk_core    416.4 to 505.7  243.7 to 306.7  89.3
-clk_p2      455.3 to 509.7  273.8 to 315.0  54.5
-clk_t2      465.4 to 469.1  267.2 to 270.9  3.7
-clk_t4      430.6 to 452.5  248.3 to 266.3  21.9
+clk_core    416.6 to 498.8  243.4 to 304.7  82.2
+clk_p2      458.0 to 510.9  274.2 to 315.4  52.9
+clk_t2      440.0 to 443.5  252.1 to 255.4  3.5
+clk_t4      437.1 to 453.2  252.2 to 266.5  16.1
 =========== =============== =============== ==========
 
 ``div_sync`` must be a pulse of exactly one clk_core cycle, launched from a
@@ -171,7 +171,8 @@ Port           Dir   Width  Use
 ============== ===== ====== =======================================================
 
 All scan ports are on the north edge. Chains 4k to 4k+3 run through port
-partition k, and chains 16 to 19 through the top. In run route-top4 (Runs)
+partition k, and chains 16 to 19 through the top. In runs route-top4 and
+route-top5 (Runs)
 each partition's chains hold 1,595, 1,595, 1,595 and 1,592 flops and
 the top's chains 550, 550, 550 and 547. Every scan flop inverts the shifted
 data, so a chain of odd length returns the pattern inverted. The four flops of
@@ -219,11 +220,12 @@ The static drop budget of 3% per rail is shared as 0.5% inside a partition and
 Figure                  VDD         VSS         Run
 ======================= =========== =========== ===============================
 Drop inside lbc_port    0.38%       --          route2
-Drop on the top         0.99%       1.03%       route-top4
+Drop on the top         0.99%       1.03%       route-top5
 ======================= =========== =========== ===============================
 
-The power on the sign-off workload is 9.71 mW for one partition (route2) and
-152.11 mW for the top, 144.6 mW of it in the twelve SRAM macros (route-top4).
+The power on the sign-off workload is 9.71 mW for one partition (route2 and
+route-top5) and 152.35 mW for the top, 144.6 mW of it in the twelve SRAM
+macros (route-top5).
 These top figures are estimates, because the SRAMs have a typical view only.
 
 Hand-off views
@@ -254,10 +256,11 @@ for reading and held by the manifest, not by that check.
 What is not signed off
 ----------------------
 
-In run route-top4 the partition signs off and the top does not. The
-sign-off command reports hold in mode shift at FF 4.5 ps short at the
-partitions' rx pins, which it times through the functional views (flat shift
-timing meets hold there), and one port register 68.0 ps from the mean clock
-arrival against 44.4 ps. The flat clock report finds the clk_t4 to clk_core
-crossing arrival at 69.4 ps at SS against 50 ps. The block's README gives
-the state of the latest run.
+In run route-top5, built from an empty build folder, the partition signs
+off and the top does not: the sign-off command finds one data pin at
+320.3 ps of slew against 320 ps. Every timing, clock, IR, DRC, LVS and
+routing item of the top passes, as do flat timing and the flat clock report
+(crossing arrival within 34.6 ps at SS). The sign-off command reads the
+partition through its functional timing view in mode shift too; the flat
+shift timing, which sees the partition's scan flops, meets hold there
+(+2.2 ps at FF). The block's README gives the state of the latest run.

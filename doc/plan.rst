@@ -771,9 +771,15 @@ arrive within 50 ps of those registers, as its own registers do. With a tree
 below it, a gate's clock pin came 95 ps ahead of them (run route-top2). Each
 gate gets delay buffers ahead of its clock pin until its registers reach the
 partitions' target and its clock pin lies within 35 ps of clk_t2's
-registers. The capture gate's registers then come about 70 ps after its
-clock pin, and so after the clk_t4 registers whose radio time they take
-(run route-top4). clk_t4's registers lie in
+registers. The capture gate's registers take the radio time from clk_t4's
+registers, so that gate is an ICGx8DC, which drives its 32 registers in
+32 ps at SS (51 ps for an ICGx4, run route-top4), and the leaves of the
+radio_time registers are held back while the gate's registers lie more than
+35 ps after them; in run route-top5 every crossing pair lies within 34.6 ps
+at SS. A register more than 40 um from its tree buffer gets a leaf buffer
+beside it at the level of that buffer's leaves, fed from higher up the tree
+while its registers come late; the engine's SRAM clocks are never held
+back, since their reads start the top's longest paths. clk_t4's registers lie in
 both bands, so a buffer beside its gate drives the core band's part, and a
 second one drives the root of the north part, which the tree builder moves
 into the north band. The hand-built trunks are routed at double spacing.

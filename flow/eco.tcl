@@ -89,8 +89,8 @@ if {$repair eq "setup"} {
 # where the slew is about 0.9 times that at SS. A buffer or inverter that
 # drives a pin over its limit at SS moves one size up. So does a logic cell
 # or register, to the next whole size of its family and flavour: left
-# alone, an AND gate's load read 320.3 ps against 320 in sign-off (a trial
-# of commit 4bd2ee8).
+# alone, an OR3x1 drove an OA21 input at 320.3 ps against 320 in sign-off
+# (route-top5).
 proc next_whole_size {master_name} {
   if {![regexp {^([A-Z][A-Za-z0-9]*?)x([0-9]+)_(ASAP7_75t_[A-Z]+)$} $master_name -> base size flavour]} {
     return ""

@@ -35,6 +35,10 @@ route-top3 lbc_top      sign-off   see rec.  +1.5   0      -5.4      0     --   
 route-top4 lbc_top      routed     see rec.  -40.2  -89.4  -2.3      0     0          router's own count
 route-top4 lbc_top      ECO        see rec.  +0.3   0      +5.2      0     --         after the hold stage
 route-top4 lbc_top      sign-off   see rec.  +0.3   0      -4.5      0     --         1,946 own cells, 16 macros
+route-top5 lbc_top      global rt  4bd2ee8   -101.2 -483.2 +10.0     --    0          first route; after hold repair
+route-top5 lbc_top      routed     4bd2ee8   -87.4  -302.9 -6.2      0     0          router's own count
+route-top5 lbc_top      ECO        4bd2ee8   +8.0   0      +5.2      0     --         after the hold stage
+route-top5 lbc_top      sign-off   4bd2ee8   +8.1   0      +4.2      0     --         2,017 own cells, 16 macros
 ========== ============ ========== ========= ====== ====== ========= ===== ========== ===============================
 
 Runs marked f756834 were made with the scripts of that commit before it was
@@ -53,7 +57,13 @@ route-top3's and route-top4's sign-off rows are the sign-off command's in
 the same way (hold in shift mode at FF; route-top3 -6.9 ps at SS). Its global route figure is the stage
 report's, on the stage's own global-route parasitics.
 
+route-top5 is the first whole ``make signoff`` from an empty build folder,
+both levels from synthesis on; its partition's sign-off figures equal route2's. Its
+sign-off row is the sign-off command's (hold in shift mode at FF). Its
+global route overflow is the stage's first route; the hold rounds' routes
+may leave blocked gcells to the detailed router.
+
 Records: placement1.rst, grt-trial1.rst, grt-top2.rst, cts-route1.rst,
 cts-top1.rst, cts-top2.rst, route2.rst, route-top1.rst, route-top2.rst,
-route-top3.rst, route-top4.rst. Sign-off figures of each recorded whole run are in
-signoff.csv.
+route-top3.rst, route-top4.rst, route-top5.rst. Sign-off figures of each
+recorded whole run are in signoff.csv, now route-top5's.

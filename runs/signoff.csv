@@ -39,17 +39,17 @@ lbc_top,bench_min_latency_cycles_port3,11
 lbc_top,bench_msgs_per_kcycle,500
 lbc_top,bench_traffic_end_ns,3857
 lbc_top,bench_traffic_start_ns,813
-lbc_top,cell_area_um2,1946.05
+lbc_top,cell_area_um2,2017.39
 lbc_top,core_area_um2,46102.4
 lbc_top,die_area_um2,47037.8
 lbc_top,excepted_endpoints,8
 lbc_top,exceptions,7
-lbc_top,hold_slack_ns,-0.004497
+lbc_top,hold_slack_ns,0.00423
 lbc_top,latency_spread,0
 lbc_top,max_delays_ns,0.8889
 lbc_top,period_ns,0.8889
-lbc_top,power_mw,152.109
-lbc_top,setup_slack_ns,0.000324
+lbc_top,power_mw,152.354
+lbc_top,setup_slack_ns,0.00805
 lbc_top,synth_cells,9932
 lbc_top,timed_endpoints,16507
-lbc_top,wire_length_um,250996
+lbc_top,wire_length_um,253978

@@ -10,44 +10,45 @@ records into a FIFO of two more. Every word leaves the block 11 clk_p2 cycles
 after it enters, and the end-of-packet word carries the frame's verdict. The
 block is built on ASAP7 for 1.125 GHz at the SS corner (0.63 V, 100 C).
 
-![lbc_top routed, after its ECO rounds, run route-top4](runs/images/lbc_top_route-top4.png)
+![lbc_top routed, after its ECO rounds, run route-top5](runs/images/lbc_top_route-top5.png)
 
-The design is **not signed off**. Both levels are routed to GDS. The port
-partition (`lbc_port`) passes the sign-off command in both modes (SIGNOFF
-PASS, run route2, again in route-top4's `make signoff` with the current
-locked limits). The top level (`lbc_top`) meets setup at SS in both modes,
-functional hold, IR drop, DRC, LVS, routing and macros, and ends in SIGNOFF
-OPEN with two open items: hold in mode shift at FF at the partitions' rx
-pins (-4.5 ps; flat timing meets it), and one port register 68.0 ps from the
-mean clock arrival against 44.4 (run route-top4). Flat timing across the
-hierarchy passes in both modes; the flat clock report misses the clk_t4 to
-clk_core crossing arrival by up to 19.4 ps. signoff/pending and
-signoff/own-pending list each open item with its figure.
+The design is **not signed off**. Run route-top5 built both levels from an
+empty build folder in one `make signoff` (commit 4bd2ee8). The port partition
+(`lbc_port`) passes the sign-off command (SIGNOFF PASS, with its committed
+hand-off views held equal to the built ones). The top level (`lbc_top`) meets
+setup and hold at every corner in both modes, clocks, IR drop, DRC, LVS,
+routing and macros, and fails the sign-off command on one item: the slew of
+one pin, 320.3 ps against 320. Flat timing across the hierarchy, the flat
+clock report (every crossing-arrival pair within 34.6 ps) and the latency
+report pass. The fix for that pin (commit 9c878c6) and one for the own scan
+check's read of the partition (b339575) came after the run; a second run
+from empty, of b339575, has not finished.
 
 ## Targets
 
-Figures come from run route-top4 (commit 35ec8c5 for the top's flow; the
-partition is route2's, 737705f, rebuilt identically from an empty folder).
-runs/README.rst and the run records give the details. Slack is worst over
-the level's clocks and modes, in ps. Figures that rest on the SRAM macros'
-typical-only view are estimates.
+Figures come from run route-top5 (commit 4bd2ee8, both levels from an
+empty build folder in one `make signoff THREADS=8`). runs/README.rst and the
+run records give the details. Slack is worst over the level's clocks and
+modes, in ps. Figures that rest on the SRAM macros' typical-only view are
+estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput per port | at least 500 messages per 1,000 clk_p2 cycles | 500 | route-top4 (bench `workload`) |
-| Latency west to east | at most 12 clk_p2 cycles, the same for every word | 11 on each port, spread 0 (RTL and final netlists) | route-top4 (latency report) |
-| Setup at SS, lbc_port | no negative slack | +155.9 (func), +6,432 (shift) | route2, sign-off |
-| Hold at SS and FF, lbc_port | no negative slack | +22.8 at SS, +2.2 at FF (func); +0.6 at FF (shift) | route2, sign-off |
-| Setup at SS, lbc_top | no negative slack | +0.3 (sign-off, partitions as views); +0.3 flat (estimates) | route-top4 |
-| Hold at SS and FF, lbc_top | no negative slack | func +22.8 at SS, +5.2 at FF; shift +22.9 at SS, -4.5 at FF at the partitions' rx pins (sign-off); flat: all met, shift +22.8 at SS, +1.8 at FF (estimates) | route-top4 |
-| Clock skew per clock | at most 100 ps across all partitions | flat, at SS: clk_core 89.3, clk_p2 54.5, clk_t2 3.7, clk_t4 21.9 | route-top4 (flat clock report) |
-| Insertion delay | 595 ps clk_core, 714 ps divided | flat, at SS: clk_core 505.7, clk_p2 509.7, clk_t2 469.1, clk_t4 452.5 | route-top4 (flat clock report) |
-| Crossing arrival at 2:1 and 4:1 paths | within 50 ps at SS and FF | within 44.1 ps, except clk_t4 to clk_core: 69.4 at SS and 54.3 at FF, at the register file's time_high registers and one register behind an ECO leaf buffer | route-top4 (flat clock report) |
-| SLVT share | at most 32% of cells | 0.01% (9 of 117,642) | route-top4 (own check) |
-| Static IR drop | 3% per rail: 0.5% in a partition, 2.5% on the top | lbc_port 0.38%; top 0.99% VDD, 1.03% VSS (estimates) | route2, route-top4 |
-| Size | about 115,000 cells planned | 117,642 in all: lbc_port 25,774 (four times), top 14,546 | route-top4 (own check) |
-| Outline | lbc_port at most 7,400 um2, lbc_top at most 49,000 um2 | 7,310 and 47,038 | route2, route-top4 |
-| Routing | no overflow, no DRC | both levels clean: 0 overflow, 0 router violations, 0 DRC markers | route2, route-top4 |
+| Throughput per port | at least 500 messages per 1,000 clk_p2 cycles | 500 | route-top5 (bench `workload`) |
+| Latency west to east | at most 12 clk_p2 cycles, the same for every word | 11 on each port, spread 0 (RTL and final netlists) | route-top5 (latency report) |
+| Setup at SS, lbc_port | no negative slack | +155.9 (func), +6,432 (shift) | route-top5, sign-off |
+| Hold at SS and FF, lbc_port | no negative slack | +22.8 at SS, +2.2 at FF (func); +0.6 at FF (shift) | route-top5, sign-off |
+| Setup at SS, lbc_top | no negative slack | +8.1 (sign-off, partitions as views); +8.0 flat (estimates) | route-top5 |
+| Hold at SS and FF, lbc_top | no negative slack | sign-off: func +18.9 at SS, +5.2 at FF; shift +20.2 at SS, +4.2 at FF. Flat: func +20.8 at SS, +2.2 at FF; shift +20.8, +2.2 (estimates) | route-top5 |
+| Clock skew per clock | at most 100 ps across all partitions | flat, at SS: clk_core 82.2, clk_p2 52.9, clk_t2 3.5, clk_t4 16.1 | route-top5 (flat clock report) |
+| Insertion delay | 595 ps clk_core, 714 ps divided | flat, at SS: clk_core 498.8, clk_p2 510.9, clk_t2 443.5, clk_t4 453.2 | route-top5 (flat clock report) |
+| Crossing arrival at 2:1 and 4:1 paths | within 50 ps at SS and FF | within 34.6 ps at SS and 22.2 ps at FF, in all four partitions and the top | route-top5 (flat clock report) |
+| SLVT share | at most 32% of cells | 0.04% (44 of 118,622) | route-top5 (own check, run by hand on its databases) |
+| Static IR drop | 3% per rail: 0.5% in a partition, 2.5% on the top | lbc_port 0.38%; top 1.03% (estimates) | route-top5 |
+| Size | about 115,000 cells planned | 118,622 in all: lbc_port 25,774 (four times), top 15,526 | route-top5 (own check) |
+| Outline | lbc_port at most 7,400 um2, lbc_top at most 49,000 um2 | 7,310 and 47,038 | route-top5 |
+| Routing | no overflow, no DRC | both levels clean: 0 overflow in the first global route, 0 router violations, 0 DRC markers | route-top5 |
+| Electrical | slew at most 320 ps on data pins | one top pin at 320.3 ps (fixed in the ECO after the run) | route-top5, sign-off |
 
 ## What is closed and what is open
 
@@ -56,36 +57,41 @@ Closed: the specification (doc/plan.rst, doc/interface.rst), the review table
 model, the two Murphi models, the RTL of both levels, the testbench (ten runs,
 all passing, 29 of 30 and 19 of 20 mutants caught, 99.7% of lines and 98.0%
 of branches covered at the top, checked in CI), a k-induction proof of the
-clock dividers, constraints for modes func and shift, the port partition from
-synthesis to GDS, signed off (route2), and the top from synthesis to GDS
-(route-top4). `make signoff` runs end to end: both levels to GDS, the
-sign-off command on each, the own checks on the final databases (four-state
-start-up, scan shift through all 20 chains with both resets held, SLVT
-share: all pass), flat timing, the flat clock report and the latency report.
-runs/signoff.csv holds route-top4's recorded figures.
+clock dividers, constraints for modes func and shift, and the port partition
+from synthesis to GDS, signed off. `make signoff` runs end to end from an
+empty build folder (route-top5): both levels to GDS, the text hand-off views,
+the sign-off command on each, the own checks on the final databases, flat
+timing, the flat clock report and the latency report. runs/signoff.csv holds
+route-top5's recorded figures. Every clock target of the requirements is met
+in route-top5 (skew, insertion, crossing arrival), and flat setup and hold
+in both modes.
 
 RTL freeze: the RTL is frozen at e1c98ed, from which both levels are built to
 GDS. A later change to it needs a reason from a report, a review or a failing
 test. No change has been made since.
 
-Open (run route-top4, signoff/pending and signoff/own-pending):
+Open (run route-top5):
 
-* Hold in mode shift at FF at the partitions' rx pins, -4.5 ps on 306
-  endpoints, in the sign-off command only. It reads the partitions through
-  their functional views in mode shift too, where those pins meet scan flops
-  that the scan enable holds on scan data; flat timing, which sees the flops,
-  meets hold (+1.8 ps). No functional path is padded for it.
-* One port register (`rsp_transit[1]`) 68.0 ps from the mean clock arrival
-  at SS against 44.4 ps, behind a leaf buffer that the ECO added for its
-  clock slew.
-* The clk_t4 to clk_core crossing arrival: 69.4 ps at SS and 54.3 ps at FF
-  against 50, at the register file's `time_high` registers, which the
-  capture gate's balance against clk_t2 made late, and behind the same leaf
-  buffer.
-* One `make signoff` from an empty build folder. The partition was rebuilt
-  from empty folders twice and matched route2; the top has not been.
-* The hand-off (`make handoff` is written and tried) and release 1.0 wait for
-  a run that signs off.
+* The top's sign-off fails on one data pin at 320.3 ps of slew against 320,
+  behind an OR3x1 that the ECO's last round listed and left. The round now
+  moves logic cells and registers to the next whole size (9c878c6); on
+  trial 3's routed database (runs/route-top5.rst) it upsized that OR3 to
+  OR3x2. The run that shows the sign-off result is still to land.
+* The own checks step of that run failed: the scan shift check of the top
+  read the partition's placement LEF, which a build from empty never makes.
+  It reads the routed views since b339575; run by hand on route-top5's
+  databases, the own checks passed (20 chains, both resets held; four-state
+  start-up; SLVT share 0.04%).
+* signoff/pending and signoff/own-pending are empty: in route-top5 the
+  sign-off command met hold in mode shift at the partitions' rx pins, the
+  port register skew and every crossing pair.
+* The sign-off command reads one timing view of a macro per corner in
+  every mode, so in mode shift it times the partitions through their
+  functional views. Flat shift timing, which sees the partitions' scan
+  flops, is the project's check of those paths (+2.2 ps at FF).
+* The hand-off (`make handoff` is written and tried; the partition's text
+  views are committed in handoff/lbc_port/ and held equal by the sign-off
+  command) and release 1.0 wait for a run that signs off.
 
 Two mutants survive: the configuration bridge's use of the AXI reset and one
 partition's boundary reset feeding only the divider reload (tb/plan.rst).
@@ -109,7 +115,7 @@ read in place from `$FLOW_HOME/platforms/asap7`.
 | `make own-checks` | The project's own checks: four-state start-up simulation, scan shift through every chain, SLVT share (`make own-checks-selftest` shows each failing on its bad input) |
 | `make eco-lbc_top` | The top's ECO rounds on its routed database, on extracted parasitics: setup with slew and capacitance at SS, hold in mode shift at SS and FF, hold at FF with detailed routing, then slew, far clock pins and setup again with a last detailed route; `make eco_hold-lbc_top` then repairs hold at FF once more and routes again |
 | `make final-lbc_port`, `make final-lbc_top` | A level to its final database, netlist, SPEF and GDS |
-| `make signoff` | Every level to GDS, `signoff run` on each, then the own checks on the final databases, flat timing, the flat clock report (skew, insertion, crossing arrival) and the latency report; `make signoff-selftest` shows each own script failing on its bad input |
+| `make signoff` | Every level to GDS, the text hand-off views (`make handoff-views`, which the partition's `rebuilt` check compares with handoff/lbc_port/), `signoff run` on each, then the own checks on the final databases, flat timing, the flat clock report (skew, insertion, crossing arrival) and the latency report; `make signoff-selftest` shows each own script failing on its bad input |
 | `make handoff` | After `make signoff`: the hand-off views into build/handoff/ (each level's database, GDS, netlist, SPEF and whole SDC of both modes; the partition's abstract and timing views of both modes at SS, TT and FF; the clock, flat timing and latency reports; a manifest with sizes and SHA-256), and their text views into handoff/ |
 | `make flow-gates-selftest` | Shows each flow gate stopping on a bad input (a constraint that matches nothing, an unconstrained endpoint, an illegal macro, a broken supply grid) |
 
