@@ -129,11 +129,36 @@ run by hand on this run's databases it passed (20 chains at the top, 2,197
 scan flops, both resets held), as did four-state start-up and the SLVT
 share (44 of 118,622 cells, 0.04%).
 
+The ECO of 9c878c6 on trial 3
+-----------------------------
+
+Trial 3's ``make signoff`` went on after the run above and, with flow/eco.tcl
+changed, built the top's ECO again (9c878c6's ECO, from trial 3's routed
+database). The hold and final stages were then run by hand with the
+commands that make gives for them (``make -n``), since that make was
+stopped. The last round upsized ``_15240_`` and ``_15244_`` (OR3x1 to
+OR3x2) and the register ``u_config_bridge.ack_rdata[10]`` (SDFHx1 to
+SDFHx2). ``signoff run signoff/lbc_top.toml`` on that database, with the
+partition of route2: **SIGNOFF PASS**, 30 checks, DRC and mutants among
+them.
+
+=================== ================================================================
+Top figure          Value
+=================== ================================================================
+Setup               +8.1 ps func SS
+Hold                func +18.9 SS, +5.2 FF; shift +4.2 FF
+Electrical          every pin within its slew limit
+Clock skew          50.8 ps; port register skew 22.4 ps; clock slew 39.7 ps
+IR drop             0.99% VDD, 1.03% VSS
+Power               152.35 mW
+Cells               15,526 placed
+=================== ================================================================
+
+Flat timing and the flat clock report were not run on that database.
+
 Open after this run
 -------------------
 
-* The slew of one pin, 0.3 ps over its limit, in the sign-off command. The
-  fix is in the ECO (9c878c6) and was seen on trial 3's database.
-* The own scan check's read of the partition (b339575).
-* So the run from empty does not yet end in SIGNOFF PASS at the top. A
-  second run from empty, of commit b339575, was started.
+* A run from empty of the fixed flow: route-top5 itself fails the top's
+  sign-off on the one pin and its own checks on the scan check's read of
+  the partition. A second run from empty, of commit b339575, was started.

@@ -21,8 +21,10 @@ routing and macros, and fails the sign-off command on one item: the slew of
 one pin, 320.3 ps against 320. Flat timing across the hierarchy, the flat
 clock report (every crossing-arrival pair within 34.6 ps) and the latency
 report pass. The fix for that pin (commit 9c878c6) and one for the own scan
-check's read of the partition (b339575) came after the run; a second run
-from empty, of b339575, has not finished.
+check's read of the partition (b339575) came after the run. With the ECO of
+9c878c6 on the same routed database (a trial at six threads), the top ends
+in **SIGNOFF PASS** (30 checks, runs/route-top5.rst); a second run from
+empty, of b339575, has not finished.
 
 ## Targets
 
@@ -76,7 +78,8 @@ Open (run route-top5):
   behind an OR3x1 that the ECO's last round listed and left. The round now
   moves logic cells and registers to the next whole size (9c878c6); on
   trial 3's routed database (runs/route-top5.rst) it upsized that OR3 to
-  OR3x2. The run that shows the sign-off result is still to land.
+  OR3x2, and the sign-off command then passed every check of the top
+  (SIGNOFF PASS). A run from empty of that flow is still to land.
 * The own checks step of that run failed: the scan shift check of the top
   read the partition's placement LEF, which a build from empty never makes.
   It reads the routed views since b339575; run by hand on route-top5's
