@@ -156,6 +156,11 @@ Cells               15,526 placed
 
 Flat timing and the flat clock report were not run on that database.
 
+``signoff run --release`` on the same databases: lbc_port SIGNOFF PASS (29
+checks, route2's partition, which route-top5 rebuilt with equal figures and
+views) and lbc_top SIGNOFF PASS (30 checks). The release bars add nothing
+that fails here.
+
 Open after this run
 -------------------
 

@@ -23,7 +23,8 @@ clock report (every crossing-arrival pair within 34.6 ps) and the latency
 report pass. The fix for that pin (commit 9c878c6) and one for the own scan
 check's read of the partition (b339575) came after the run. With the ECO of
 9c878c6 on the same routed database (a trial at six threads), the top ends
-in **SIGNOFF PASS** (30 checks, runs/route-top5.rst); a second run from
+in **SIGNOFF PASS** (30 checks, runs/route-top5.rst), and `signoff run
+--release` passes at both levels on those databases; a second run from
 empty, of b339575, has not finished.
 
 ## Targets
