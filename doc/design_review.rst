@@ -306,8 +306,9 @@ Runs are those of runs/README.rst.
        port register skew was 22.4 ps and the clock slew 39.8 ps. One data
        pin read 320.3 ps there, behind an OR3x1 that the round listed and
        left, so the round now also moves a logic cell or register to the
-       next whole size of its family (9c878c6).
-     - signoff-lbc_top, route-top3, route-top4, route-top5
+       next whole size of its family (9c878c6); in route-top6 every pin
+       met its slew limit.
+     - signoff-lbc_top, route-top3, route-top4, route-top5, route-top6
    * - C9
      - minor
      - SLVT was barred at both levels, while the requirements allow up to

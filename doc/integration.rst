@@ -256,11 +256,9 @@ for reading and held by the manifest, not by that check.
 What is not signed off
 ----------------------
 
-In run route-top5, built from an empty build folder, the partition signs
-off and the top does not: the sign-off command finds one data pin at
-320.3 ps of slew against 320 ps. Every timing, clock, IR, DRC, LVS and
-routing item of the top passes, as do flat timing and the flat clock report
-(crossing arrival within 34.6 ps at SS). The sign-off command reads the
-partition through its functional timing view in mode shift too; the flat
-shift timing, which sees the partition's scan flops, meets hold there
-(+2.2 ps at FF). The block's README gives the state of the latest run.
+In run route-top6, built from an empty build folder at commit b339575, both
+levels pass the sign-off command, and flat timing, the flat clock report and
+the latency report pass. The sign-off command reads the partition through
+its functional timing view in mode shift too; the flat shift timing, which
+sees the partition's scan flops, meets hold there (+2.2 ps at FF). The
+block's README gives the state of the latest run.

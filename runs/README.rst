@@ -39,6 +39,7 @@ route-top5 lbc_top      global rt  4bd2ee8   -101.2 -483.2 +10.0     --    0    
 route-top5 lbc_top      routed     4bd2ee8   -87.4  -302.9 -6.2      0     0          router's own count
 route-top5 lbc_top      ECO        4bd2ee8   +8.0   0      +5.2      0     --         after the hold stage
 route-top5 lbc_top      sign-off   4bd2ee8   +8.1   0      +4.2      0     --         2,017 own cells, 16 macros
+route-top6 lbc_top      sign-off   b339575   +8.1   0      +4.2      0     --         from empty; SIGNOFF PASS
 ========== ============ ========== ========= ====== ====== ========= ===== ========== ===============================
 
 Runs marked f756834 were made with the scripts of that commit before it was
@@ -65,5 +66,5 @@ may leave blocked gcells to the detailed router.
 
 Records: placement1.rst, grt-trial1.rst, grt-top2.rst, cts-route1.rst,
 cts-top1.rst, cts-top2.rst, route2.rst, route-top1.rst, route-top2.rst,
-route-top3.rst, route-top4.rst, route-top5.rst. Sign-off figures of each
-recorded whole run are in signoff.csv, now route-top5's.
+route-top3.rst, route-top4.rst, route-top5.rst, route-top6.rst. Sign-off
+figures of each recorded whole run are in signoff.csv, now route-top6's.

@@ -39,7 +39,7 @@ lbc_top,bench_min_latency_cycles_port3,11
 lbc_top,bench_msgs_per_kcycle,500
 lbc_top,bench_traffic_end_ns,3857
 lbc_top,bench_traffic_start_ns,813
-lbc_top,cell_area_um2,2017.39
+lbc_top,cell_area_um2,2017.43
 lbc_top,core_area_um2,46102.4
 lbc_top,die_area_um2,47037.8
 lbc_top,excepted_endpoints,8

@@ -10,27 +10,25 @@ records into a FIFO of two more. Every word leaves the block 11 clk_p2 cycles
 after it enters, and the end-of-packet word carries the frame's verdict. The
 block is built on ASAP7 for 1.125 GHz at the SS corner (0.63 V, 100 C).
 
-![lbc_top routed, after its ECO rounds, run route-top5](runs/images/lbc_top_route-top5.png)
+![lbc_top routed, after its ECO rounds, run route-top6](runs/images/lbc_top_route-top6.png)
 
-The design is **not signed off**. Run route-top5 built both levels from an
-empty build folder in one `make signoff` (commit 4bd2ee8). The port partition
-(`lbc_port`) passes the sign-off command (SIGNOFF PASS, with its committed
-hand-off views held equal to the built ones). The top level (`lbc_top`) meets
-setup and hold at every corner in both modes, clocks, IR drop, DRC, LVS,
-routing and macros, and fails the sign-off command on one item: the slew of
-one pin, 320.3 ps against 320. Flat timing across the hierarchy, the flat
-clock report (every crossing-arrival pair within 34.6 ps) and the latency
-report pass. The fix for that pin (commit 9c878c6) and one for the own scan
-check's read of the partition (b339575) came after the run. With the ECO of
-9c878c6 on the same routed database (a trial at six threads), the top ends
-in **SIGNOFF PASS** (30 checks, runs/route-top5.rst), and `signoff run
---release` passes at both levels on those databases; a second run from
-empty, of b339575, has not finished.
+Both levels are **signed off**. Run route-top6 built both levels from an
+empty build folder in one `make signoff THREADS=8` (commit b339575): the
+sign-off command ends in SIGNOFF PASS at `lbc_port` (28 checks, with its
+committed hand-off views held equal to the built ones) and at `lbc_top`
+(29 checks), and the project's own checks, flat timing, the flat clock
+report and the latency report pass. The first run from empty, route-top5
+(4bd2ee8), had failed the top on one pin 0.3 ps over the slew limit; the
+ECO now upsizes such drivers. The hand-off from route-top6 and the release
+run on its databases are still to be made (see Open).
 
 ## Targets
 
 Figures come from run route-top5 (commit 4bd2ee8, both levels from an
-empty build folder in one `make signoff THREADS=8`). runs/README.rst and the
+empty build folder in one `make signoff THREADS=8`). Run route-top6
+(b339575, also from empty) gave the same timing, clock, IR and power
+figures to the digits shown, and passes the electrical row as well
+(runs/route-top6.rst). runs/README.rst and the
 run records give the details. Slack is worst over the level's clocks and
 modes, in ps. Figures that rest on the SRAM macros' typical-only view are
 estimates.
@@ -51,7 +49,7 @@ estimates.
 | Size | about 115,000 cells planned | 118,622 in all: lbc_port 25,774 (four times), top 15,526 | route-top5 (own check) |
 | Outline | lbc_port at most 7,400 um2, lbc_top at most 49,000 um2 | 7,310 and 47,038 | route-top5 |
 | Routing | no overflow, no DRC | both levels clean: 0 overflow in the first global route, 0 router violations, 0 DRC markers | route-top5 |
-| Electrical | slew at most 320 ps on data pins | one top pin at 320.3 ps (fixed in the ECO after the run) | route-top5, sign-off |
+| Electrical | slew at most 320 ps on data pins | route-top5: one top pin at 320.3 ps; route-top6: every pin within the limit | route-top5, route-top6, sign-off |
 
 ## What is closed and what is open
 
@@ -61,11 +59,12 @@ model, the two Murphi models, the RTL of both levels, the testbench (ten runs,
 all passing, 29 of 30 and 19 of 20 mutants caught, 99.7% of lines and 98.0%
 of branches covered at the top, checked in CI), a k-induction proof of the
 clock dividers, constraints for modes func and shift, and the port partition
-from synthesis to GDS, signed off. `make signoff` runs end to end from an
-empty build folder (route-top5): both levels to GDS, the text hand-off views,
+from synthesis to GDS, signed off, and the top, signed off in route-top6.
+`make signoff` runs end to end from an empty build folder (route-top5 and
+route-top6): both levels to GDS, the text hand-off views,
 the sign-off command on each, the own checks on the final databases, flat
 timing, the flat clock report and the latency report. runs/signoff.csv holds
-route-top5's recorded figures. Every clock target of the requirements is met
+route-top6's recorded figures. Every clock target of the requirements is met
 in route-top5 (skew, insertion, crossing arrival), and flat setup and hold
 in both modes.
 
@@ -73,29 +72,21 @@ RTL freeze: the RTL is frozen at e1c98ed, from which both levels are built to
 GDS. A later change to it needs a reason from a report, a review or a failing
 test. No change has been made since.
 
-Open (run route-top5):
+Open (runs route-top5 and route-top6):
 
-* The top's sign-off fails on one data pin at 320.3 ps of slew against 320,
-  behind an OR3x1 that the ECO's last round listed and left. The round now
-  moves logic cells and registers to the next whole size (9c878c6); on
-  trial 3's routed database (runs/route-top5.rst) it upsized that OR3 to
-  OR3x2, and the sign-off command then passed every check of the top
-  (SIGNOFF PASS). A run from empty of that flow is still to land.
-* The own checks step of that run failed: the scan shift check of the top
-  read the partition's placement LEF, which a build from empty never makes.
-  It reads the routed views since b339575; run by hand on route-top5's
-  databases, the own checks passed (20 chains, both resets held; four-state
-  start-up; SLVT share 0.04%).
-* signoff/pending and signoff/own-pending are empty: in route-top5 the
-  sign-off command met hold in mode shift at the partitions' rx pins, the
-  port register skew and every crossing pair.
+* The hand-off from route-top6: `make handoff` in that build, its text views
+  committed in handoff/ (only the partition's are committed now, and are
+  held equal to route-top6's by the sign-off command), and `signoff run
+  --release` on route-top6's databases with the release note. `signoff run
+  --release` passed at both levels on the trial databases of route-top5
+  (runs/route-top5.rst).
 * The sign-off command reads one timing view of a macro per corner in
   every mode, so in mode shift it times the partitions through their
   functional views. Flat shift timing, which sees the partitions' scan
   flops, is the project's check of those paths (+2.2 ps at FF).
-* The hand-off (`make handoff` is written and tried; the partition's text
-  views are committed in handoff/lbc_port/ and held equal by the sign-off
-  command) and release 1.0 wait for a run that signs off.
+* The global route stage's hold rounds may leave blocked gcells to the
+  detailed router; the stage's first route must be clean.
+* signoff/pending and signoff/own-pending are empty.
 
 Two mutants survive: the configuration bridge's use of the AXI reset and one
 partition's boundary reset feeding only the divider reload (tb/plan.rst).
