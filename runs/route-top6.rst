@@ -56,5 +56,7 @@ Crossing arrival, every pair        within 34.6   within 22.2   50
 The layout is in images/lbc_top_route-top6.png. Against route-top5, the ECO's
 last round upsized 60 drivers of slow data pins (57 there), among them the
 OR3x1 ahead of the pin that read 320.3 ps; the other figures above differ
-from route-top5's by at most 0.2 ps. The hand-off (``make handoff``) and
-``signoff run --release`` on this run's databases are still to be made.
+from route-top5's by at most 0.2 ps. ``make handoff`` then ran in the same
+build folder (HANDOFF PASS, 361 MB); its text views, reports and manifest
+are committed in handoff/, where the partition's views were unchanged.
+``signoff run --release`` on this run's databases is still to be made.
