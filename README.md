@@ -25,31 +25,31 @@ Open).
 
 ## Targets
 
-Figures come from run route-top5 (commit 4bd2ee8, both levels from an
-empty build folder in one `make signoff THREADS=8`). Run route-top6
-(b339575, also from empty) gave the same timing, clock, IR and power
-figures to the digits shown, and passes the electrical row as well
-(runs/route-top6.rst). runs/README.rst and the
+Figures come from run route-top6 (commit b339575, both levels from an
+empty build folder in one `make signoff THREADS=8`, MAKE SIGNOFF PASS).
+The earlier run from empty, route-top5 (4bd2ee8), gave the same figures to
+the digits shown except the electrical row (runs/route-top5.rst,
+runs/route-top6.rst). runs/README.rst and the
 run records give the details. Slack is worst over the level's clocks and
 modes, in ps. Figures that rest on the SRAM macros' typical-only view are
 estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput per port | at least 500 messages per 1,000 clk_p2 cycles | 500 | route-top5 (bench `workload`) |
-| Latency west to east | at most 12 clk_p2 cycles, the same for every word | 11 on each port, spread 0 (RTL and final netlists) | route-top5 (latency report) |
-| Setup at SS, lbc_port | no negative slack | +155.9 (func), +6,432 (shift) | route-top5, sign-off |
-| Hold at SS and FF, lbc_port | no negative slack | +22.8 at SS, +2.2 at FF (func); +0.6 at FF (shift) | route-top5, sign-off |
-| Setup at SS, lbc_top | no negative slack | +8.1 (sign-off, partitions as views); +8.0 flat (estimates) | route-top5 |
-| Hold at SS and FF, lbc_top | no negative slack | sign-off: func +18.9 at SS, +5.2 at FF; shift +20.2 at SS, +4.2 at FF. Flat: func +20.8 at SS, +2.2 at FF; shift +20.8, +2.2 (estimates) | route-top5 |
-| Clock skew per clock | at most 100 ps across all partitions | flat, at SS: clk_core 82.2, clk_p2 52.9, clk_t2 3.5, clk_t4 16.1 | route-top5 (flat clock report) |
-| Insertion delay | 595 ps clk_core, 714 ps divided | flat, at SS: clk_core 498.8, clk_p2 510.9, clk_t2 443.5, clk_t4 453.2 | route-top5 (flat clock report) |
-| Crossing arrival at 2:1 and 4:1 paths | within 50 ps at SS and FF | within 34.6 ps at SS and 22.2 ps at FF, in all four partitions and the top | route-top5 (flat clock report) |
-| SLVT share | at most 32% of cells | 0.04% (44 of 118,622) | route-top5 (own check, run by hand on its databases) |
-| Static IR drop | 3% per rail: 0.5% in a partition, 2.5% on the top | lbc_port 0.38%; top 1.03% (estimates) | route-top5 |
-| Size | about 115,000 cells planned | 118,622 in all: lbc_port 25,774 (four times), top 15,526 | route-top5 (own check) |
-| Outline | lbc_port at most 7,400 um2, lbc_top at most 49,000 um2 | 7,310 and 47,038 | route-top5 |
-| Routing | no overflow, no DRC | both levels clean: 0 overflow in the first global route, 0 router violations, 0 DRC markers | route-top5 |
+| Throughput per port | at least 500 messages per 1,000 clk_p2 cycles | 500 | route-top6 (bench `workload`) |
+| Latency west to east | at most 12 clk_p2 cycles, the same for every word | 11 on each port, spread 0 (RTL and final netlists) | route-top6 (latency report) |
+| Setup at SS, lbc_port | no negative slack | +155.9 (func), +6,432 (shift) | route-top6, sign-off |
+| Hold at SS and FF, lbc_port | no negative slack | +22.8 at SS, +2.2 at FF (func); +0.6 at FF (shift) | route-top6, sign-off |
+| Setup at SS, lbc_top | no negative slack | +8.1 (sign-off, partitions as views); +8.0 flat (estimates) | route-top6 |
+| Hold at SS and FF, lbc_top | no negative slack | sign-off: func +18.9 at SS, +5.2 at FF; shift +20.2 at SS, +4.2 at FF. Flat: func +20.8 at SS, +2.2 at FF; shift +20.8, +2.2 (estimates) | route-top6 |
+| Clock skew per clock | at most 100 ps across all partitions | flat, at SS: clk_core 82.2, clk_p2 52.9, clk_t2 3.5, clk_t4 16.1 | route-top6 (flat clock report) |
+| Insertion delay | 595 ps clk_core, 714 ps divided | flat, at SS: clk_core 498.8, clk_p2 510.9, clk_t2 443.5, clk_t4 453.2 | route-top6 (flat clock report) |
+| Crossing arrival at 2:1 and 4:1 paths | within 50 ps at SS and FF | within 34.6 ps at SS and 22.2 ps at FF, in all four partitions and the top | route-top6 (flat clock report) |
+| SLVT share | at most 32% of cells | 0.04% (44 of 118,622) | route-top6 (own check) |
+| Static IR drop | 3% per rail: 0.5% in a partition, 2.5% on the top | lbc_port 0.38%; top 1.03% (estimates) | route-top6 |
+| Size | about 115,000 cells planned | 118,622 in all: lbc_port 25,774 (four times), top 15,526 | route-top6 (own check) |
+| Outline | lbc_port at most 7,400 um2, lbc_top at most 49,000 um2 | 7,310 and 47,038 | route-top6 |
+| Routing | no overflow, no DRC | both levels clean: 0 overflow in the first global route, 0 router violations, 0 DRC markers | route-top6 |
 | Electrical | slew at most 320 ps on data pins | route-top5: one top pin at 320.3 ps; route-top6: every pin within the limit | route-top5, route-top6, sign-off |
 
 ## What is closed and what is open
