@@ -59,4 +59,5 @@ OR3x1 ahead of the pin that read 320.3 ps; the other figures above differ
 from route-top5's by at most 0.2 ps. ``make handoff`` then ran in the same
 build folder (HANDOFF PASS, 361 MB); its text views, reports and manifest
 are committed in handoff/, where the partition's views were unchanged.
-``signoff run --release`` on this run's databases is still to be made.
+``signoff run --release`` on this run's databases: lbc_port SIGNOFF PASS
+(29 checks) and lbc_top SIGNOFF PASS (30 checks).

@@ -20,8 +20,8 @@ committed hand-off views held equal to the built ones) and at `lbc_top`
 report and the latency report pass. The first run from empty, route-top5
 (4bd2ee8), had failed the top on one pin 0.3 ps over the slew limit; the
 ECO now upsizes such drivers. The hand-off was built from route-top6
-(handoff/); the release run on its databases is still to be made (see
-Open).
+(handoff/), and `signoff run --release` passes at both levels on its
+databases: this is release 1.0 (doc/release-1.0.rst).
 
 ## Targets
 
@@ -75,12 +75,11 @@ test. No change has been made since.
 
 Open (runs route-top5 and route-top6):
 
-* Release 1.0: `signoff run --release` on route-top6's databases and the
-  release note. `make handoff` ran in route-top6's build folder (HANDOFF
-  PASS, 361 MB in build/handoff/), and its text views, reports and manifest
-  are committed in handoff/; the partition's views there equal the ones that
-  route-top6 built, as its sign-off checked. `signoff run --release` passed
-  at both levels on the trial databases of route-top5 (runs/route-top5.rst).
+* Nothing of the release is open: `signoff run --release` on route-top6's
+  databases ends in SIGNOFF PASS at lbc_port (29 checks) and lbc_top (30
+  checks), and doc/release-1.0.rst is the release note. `make handoff` ran
+  in route-top6's build folder (HANDOFF PASS, 361 MB in build/handoff/),
+  and its text views, reports and manifest are committed in handoff/.
 * The sign-off command reads one timing view of a macro per corner in
   every mode, so in mode shift it times the partitions through their
   functional views. Flat shift timing, which sees the partitions' scan
