@@ -17,7 +17,7 @@ Connect ``clk_core`` (1.125 GHz) from the clock controller. The pin is at the
 middle of the north edge. In mode shift the clock controller passes the
 tester's scan_clk (100 MHz) on the same pin. Plan for an insertion delay of
 up to 595 ps from the pin to the registers on clk_core and up to 714 ps on
-the divided clocks, the block's targets. Measured in run route-top5, flat
+the divided clocks, the block's targets. Measured in run route-top6 (release 1.0), flat
 across the hierarchy:
 
 =========== =============== =============== ==========
@@ -25,7 +25,7 @@ Clock       Insertion, SS   Insertion, FF   Skew, SS
 =========== =============== =============== ==========
 clk_core    416.6 to 498.8  243.4 to 304.7  82.2
 clk_p2      458.0 to 510.9  274.2 to 315.4  52.9
-clk_t2      440.0 to 443.5  252.1 to 255.4  3.5
+clk_t2      440.0 to 443.5  252.1 to 255.5  3.5
 clk_t4      437.1 to 453.2  252.2 to 266.5  16.1
 =========== =============== =============== ==========
 
@@ -171,8 +171,8 @@ Port           Dir   Width  Use
 ============== ===== ====== =======================================================
 
 All scan ports are on the north edge. Chains 4k to 4k+3 run through port
-partition k, and chains 16 to 19 through the top. In runs route-top4 and
-route-top5 (Runs)
+partition k, and chains 16 to 19 through the top. In runs route-top4 to
+route-top6 (Runs)
 each partition's chains hold 1,595, 1,595, 1,595 and 1,592 flops and
 the top's chains 550, 550, 550 and 547. Every scan flop inverts the shifted
 data, so a chain of odd length returns the pattern inverted. The four flops of
@@ -220,12 +220,12 @@ The static drop budget of 3% per rail is shared as 0.5% inside a partition and
 Figure                  VDD         VSS         Run
 ======================= =========== =========== ===============================
 Drop inside lbc_port    0.38%       --          route2
-Drop on the top         0.99%       1.03%       route-top5
+Drop on the top         0.99%       1.03%       route-top6
 ======================= =========== =========== ===============================
 
 The power on the sign-off workload is 9.71 mW for one partition (route2 and
-route-top5) and 152.35 mW for the top, 144.6 mW of it in the twelve SRAM
-macros (route-top5).
+route-top6) and 152.35 mW for the top, 144.6 mW of it in the twelve SRAM
+macros (route-top6).
 These top figures are estimates, because the SRAMs have a typical view only.
 
 Hand-off views
