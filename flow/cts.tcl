@@ -5,6 +5,7 @@ set out $::env(OUT)
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/lib/kit.tcl
 source $flow_dir/lib/stage.tcl
+source $flow_dir/lib/scan.tcl
 source $flow_dir/$block/setup.tcl
 set_thread_count $::env(THREADS)
 
@@ -19,6 +20,14 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # Build the tree
 source $flow_dir/$block/cts.tcl
 repair_clock_nets
+
+# Stitch the scan chains again along the tree
+# The scan ports of a level sit together on its edge, so the chains that
+# the tree order gives start and end up to the die's width away from them.
+# Slew and capacitance are repaired once more for those wires.
+restitch_scan_chains $scan_chains $first_scan_chain
+estimate_parasitics -placement
+repair_design
 
 # Read the constraints again with propagated clocks
 # Port delays now refer to the mean clock arrival at the registers.

@@ -76,7 +76,12 @@ if {$repair eq "setup"} {
   }
   repair_timing -setup -setup_margin 0 -repair_tns 100
 } elseif {$repair eq "hold"} {
-  repair_timing -hold -hold_margin 5
+  # These rounds read the extracted parasitics of the routed level, and
+  # only the nets that a round touches change in its detailed route: in
+  # run route-top6 the last hold round at FF repaired 4 endpoints below
+  # 5 ps, and sign-off then found +5.2 ps (func) and +4.2 ps (shift) at
+  # worst at FF. 2 ps covers that change.
+  repair_hold 2
 } elseif {$repair ne "last"} {
   utl::error FLW 801 "Unknown repair '$repair'."
 }

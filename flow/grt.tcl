@@ -5,6 +5,7 @@ set out $::env(OUT)
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/lib/kit.tcl
 source $flow_dir/lib/stage.tcl
+source $flow_dir/lib/scan.tcl
 source $flow_dir/$block/setup.tcl
 set_thread_count $::env(THREADS)
 
@@ -14,6 +15,7 @@ set_thread_count $::env(THREADS)
 set hold_corner [expr {[info exists ::env(HOLD_CORNER)] ? $::env(HOLD_CORNER) : ""}]
 read_kit $vts [expr {$hold_corner eq "" ? {ss ff} : [list $hold_corner]}] $macro_lefs $macro_libs
 read_db $out/[expr {[info exists ::env(INPUT)] ? $::env(INPUT) : "4_cts"}].odb
+remove_idle_buffers
 set ::clock_tree_built 1
 # A hold round in shift mode reads that mode's constraints.
 if {[info exists ::env(MODE)]} {
@@ -39,6 +41,17 @@ global_route -verbose -congestion_report_file $out/reports/5_1_grt.congestion.rp
 # The utilization cap counts macros, so only a level without them has one.
 estimate_parasitics -global_routing
 set repair_limits [expr {[llength $macro_lefs] ? {} : {-max_utilization 70}}]
+# A hold round first makes the buffers of hold-critical input ports delay
+# cells, then places and routes again. The estimator keeps the swapped
+# cells' nets as invalid until a placement estimate, and the repair refuses
+# to start on such a state (EST-0104), so a placement estimate comes ahead
+# of the global-route one. The margin is that of the repair below.
+if {$hold_corner ne "" && [slow_input_buffers 7]} {
+  detailed_placement
+  global_route -verbose {*}$grt_options
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+}
 global_route -start_incremental
 # A level's own repairs, ahead of the timing repair
 if {[file exists $flow_dir/$block/grt_repair.tcl]} {
@@ -47,7 +60,14 @@ if {[file exists $flow_dir/$block/grt_repair.tcl]} {
 if {$hold_corner eq ""} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$repair_limits
 } else {
-  repair_timing -hold -hold_margin 10 {*}$repair_limits
+  # The margin is derived from run route-top6: over the 2,046 endpoints of
+  # the top within 20 ps of a hold miss at FF, the slack moved from these
+  # rounds' global-route estimate to the routed level's extraction by a
+  # median of -2.0 ps, with 5% of them losing more than 6.5 ps. With 7 ps
+  # about one endpoint in twenty that a round repairs falls below the ECO
+  # rounds' 2 ps after routing, and those rounds repair it on the
+  # extracted parasitics.
+  repair_hold 7 {*}$repair_limits
 }
 detailed_placement
 check_placement -verbose

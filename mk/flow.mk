@@ -24,7 +24,7 @@ key_views_lbc_port := $(call content_key,flow/views.tcl,$(key_place_lbc_port))
 # Keys of the tree and routing stages; $(2) holds the keys of other inputs
 stage_keys = $(eval key_cts_$(1) := $(call content_key,flow/cts.tcl flow/hold.tcl $(wildcard flow/$(1)/cts.tcl) scripts/report_clocks.tcl,$(strip $(key_place_$(1)) $(2)))) \
   $(eval key_grt_$(1) := $(call content_key,flow/grt.tcl $(wildcard flow/$(1)/route.tcl flow/$(1)/grt_repair.tcl) scripts/report_clocks.tcl,$(key_cts_$(1)))) \
-  $(eval key_route_$(1) := $(call content_key,flow/route.tcl scripts/report_clocks.tcl,$(key_grt_$(1))))
+  $(eval key_route_$(1) := $(call content_key,flow/route.tcl flow/eco.tcl scripts/report_clocks.tcl,$(key_grt_$(1))))
 $(call stage_keys,lbc_port,)
 key_views_route_lbc_port := $(call content_key,flow/views.tcl,$(key_route_lbc_port))
 # The top is built on the routed partition's views from its floorplan on,
@@ -84,7 +84,19 @@ grt_hold_lbc_top = && $(call openroad_command,lbc_top,$(1) HOLD_CORNER=ss INPUT=
   && $(call openroad_command,lbc_top,$(1) MODE=shift HOLD_CORNER=ss INPUT=5_1_grt,grt) \
   && $(call openroad_command,lbc_top,$(1) MODE=shift HOLD_CORNER=ff INPUT=5_1_grt,grt) \
   && $(call openroad_command,lbc_top,$(1) HOLD_CORNER=ff INPUT=5_1_grt,grt)
-route_command = sh -c '$(call openroad_command,$(1),$(2) $(route_env_$(1)),route) && $(call stage_reports,$(1),5_route,extracted,$(2))'
+# An ECO round (flow/eco.tcl) that exits with status 3 found a pin without
+# access in detailed routing and runs again, up to five times.
+eco_round = { $(1); status=$$$$?; for attempt in 2 3 4 5; do [ $$$$status -eq 3 ] || break; $(1); status=$$$$?; done; [ $$$$status -eq 0 ]; }
+# The partition's route stage ends with hold rounds at FF on the routed
+# level's extracted parasitics, in mode shift and then in mode func, the
+# last routing again in detail if a round changed anything. The tree stage
+# repairs hold with a margin of 5 ps on placement estimates, which about
+# one endpoint in a hundred loses in routing (flow/hold.tcl).
+route_hold_lbc_port = && rm -f $(BUILD)/lbc_port/reports/5_route.clear_*.txt \
+  && env $(call flow_env,lbc_port) $(1) STAGE=5_route PARASITICS=extracted CORNER=ff $(report_command) \
+  && $(call openroad_command,lbc_port,$(1) MODE=shift CORNER=ff REPAIR=hold INPUT=5_route SPEF=5_route_ff.spef OUTPUT=5_route ROUTE=0,eco) \
+  && $(call eco_round,$(call openroad_command,lbc_port,$(1) CORNER=ff REPAIR=hold INPUT=5_route SPEF=5_route_ff.spef OUTPUT=5_route ROUTE=1,eco))
+route_command = sh -c '$(call openroad_command,$(1),$(2) $(route_env_$(1)),route) $(call route_hold_$(1),$(2)) && $(call stage_reports,$(1),5_route,extracted,$(2))'
 # The top's router stops after 20 iterations: in the first routing of the
 # SRAM-aligned floorplan its count fell to about 65 by the tenth and then
 # moved between 63 and 110 up to the 26th. What remains goes to the ECO
@@ -123,9 +135,6 @@ $(eval $(call route_stages,lbc_top,))
 # pins over 60 ps at SS), repairs setup at SS again without removing hold
 # buffers, and routes again only where it changed something.
 key_eco_lbc_top := $(call content_key,flow/eco.tcl scripts/report_clocks.tcl,$(key_route_lbc_top))
-# A round that exits with status 3 found a pin without access in detailed
-# routing and runs again, up to five times.
-eco_round = { $(1); status=$$$$?; for attempt in 2 3 4 5; do [ $$$$status -eq 3 ] || break; $(1); status=$$$$?; done; [ $$$$status -eq 0 ]; }
 eco_command = sh -c 'rm -f $(BUILD)/$(1)/reports/5_eco.clear_*.txt \
   && $(call openroad_command,$(1),$(2) CORNER=ss REPAIR=setup INPUT=5_route SPEF=5_route_ss.spef OUTPUT=5_eco ROUTE=0,eco) \
   && $(call openroad_command,$(1),$(2) MODE=shift CORNER=ss REPAIR=hold INPUT=5_eco SPEF=5_route_ss.spef OUTPUT=5_eco ROUTE=0,eco) \

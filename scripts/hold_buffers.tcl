@@ -31,12 +31,21 @@ proc endpoint_class {iterm} {
 set first [expr {[info exists ::env(FIRST)] ? $::env(FIRST) : 0}]
 set last [expr {[info exists ::env(LAST)] ? $::env(LAST) : 1e9}]
 set counts [dict create]
+set areas [dict create]
 set total 0
+set total_area 0.0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc cell_area {inst} {
+  global dbu
+  set master [$inst getMaster]
+  return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
 foreach inst [$block getInsts] {
   if {![regexp {^hold(\d+)$} [$inst getName] -> number] || $number < $first || $number > $last} {
     continue
   }
   incr total
+  set total_area [expr {$total_area + [cell_area $inst]}]
   set classes {}
   set front [list $inst]
   set seen [dict create]
@@ -72,9 +81,10 @@ foreach inst [$block getInsts] {
   set classes [lsort -unique $classes]
   set key [expr {[llength $classes] == 1 ? [lindex $classes 0] : "several: [lindex $classes 0] and [expr {[llength $classes] - 1}] more"}]
   dict incr counts $key
+  dict set areas $key [expr {([dict exists $areas $key] ? [dict get $areas $key] : 0.0) + [cell_area $inst]}]
 }
 
-puts "Hold buffers in [file tail $::env(DB)]: $total"
+puts "Hold buffers in [file tail $::env(DB)]: $total, [format %.2f $total_area] um2"
 puts [format "%8s  %s" buffers endpoint]
 foreach {key count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
   puts [format "%8d  %s" $count $key]
@@ -82,11 +92,28 @@ foreach {key count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
 
 # Totals by kind of endpoint
 set kinds [dict create]
+set kind_areas [dict create]
 dict for {key count} $counts {
   dict incr kinds [lindex $key 0] $count
+  set kind [lindex $key 0]
+  dict set kind_areas $kind [expr {([dict exists $kind_areas $kind] ? [dict get $kind_areas $kind] : 0.0) + [dict get $areas $key]}]
 }
 puts ""
-puts [format "%8s  %s" buffers kind]
+puts [format "%8s  %10s  %s" buffers area_um2 kind]
 foreach {kind count} [lsort -stride 2 -index 1 -integer -decreasing $kinds] {
-  puts [format "%8d  %s" $count $kind]
+  puts [format "%8d  %10.2f  %s" $count [dict get $kind_areas $kind] $kind]
 }
+
+# Port buffers that the hold rounds made delay cells
+# They were placed by the placement stage and are no hold repair's cells,
+# but they serve hold, so they are counted here apart.
+set slowed 0
+set slowed_area 0.0
+foreach inst [$block getInsts] {
+  if {[regexp {^input\d+$} [$inst getName]] && [regexp {^HB} [[$inst getMaster] getName]]} {
+    incr slowed
+    set slowed_area [expr {$slowed_area + [cell_area $inst]}]
+  }
+}
+puts ""
+puts "Input port buffers that are delay cells: $slowed, [format %.2f $slowed_area] um2"

@@ -168,3 +168,67 @@ proc save_stage {name} {
     puts [exec cat $out/reports/$name.slack.txt]
   }
 }
+
+# Hold repair
+proc repair_hold {margin args} {
+  repair_timing -hold -hold_margin $margin {*}$args
+}
+
+# Make the buffers of hold-critical input ports delay cells
+# The placement stage buffers every input port with a BUFx2. Where the
+# port's paths miss hold by less than the margin, that buffer becomes the
+# smallest of the kit's delay cells HB1xp67 to HB4xp67 of its flavour that
+# meets the margin, so the repair that follows needs no cell of its own
+# there; HB4xp67 is the last try. At FF, HB4xp67 gives about 40 ps into a
+# small load, against 13 to 15 ps for BUFx2, at 1.4 times its area; in run
+# route-top6 an input port that missed hold by 25 ps took three BUFx2. At
+# SS the delay cells are about three times slower than at FF, against two
+# times for BUFx2, so only a port whose paths have at least 500 ps of setup
+# slack at FF changes: the rx_, rt_time and AXI inputs, whose budgets leave
+# most of a period, and not the half-period boundary and scan inputs. Only
+# a buffer that drives at most two pins changes, since a delay cell drives
+# weakly. The dont-use lists bar every xp cell, so no repair adds them.
+# The caller estimates the parasitics again afterwards, since the timer's
+# estimate does not follow a swap of masters.
+proc slow_input_buffers {margin} {
+  set block [ord::get_db_block]
+  set swapped 0
+  set tried 0
+  set sizes [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^BUFx2_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> flavour]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {[$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] > 3} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/Y]
+    set slack [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF" || $slack >= $margin || $setup eq "" || $setup < 500.0} {
+      continue
+    }
+    incr tried
+    set cell [get_cells [$inst getName]]
+    foreach size {1 2 3 4} {
+      replace_cell $cell [lindex [get_lib_cells */HB${size}xp67_ASAP7_75t_$flavour] 0]
+      set slack [get_property $pin slack_min]
+      if {$slack >= $margin} {
+        break
+      }
+    }
+    dict incr sizes HB${size}xp67
+    incr swapped
+  }
+  puts "Input port buffers made delay cells for hold: $swapped below $margin ps with 500 ps of setup slack, by size [lsort -stride 2 $sizes]"
+  return $swapped
+}
