@@ -318,3 +318,67 @@ Runs are those of runs/README.rst.
        wire, and never to clock or hold cells. The partition meets timing
        without them.
      - slvt check, route-top3
+
+Hold recovery findings
+----------------------
+
+These came from counting the hold buffers of release 1.0 (run route-top6),
+about one cell in eight of the block. Each was traced to its cause in the
+paths (runs/hold1.rst) and fixed there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - serious
+     - The partition repaired hold with 10 ps over the 8 ps uncertainty on
+       placement estimates, and treated 2,075 endpoints at FF of which 704
+       missed hold at all; it inserted 3,021 buffers, 11.7% of its cells.
+       No document derived the margin.
+     - Each margin is now derived from route-top6's change in slack from
+       the repair's parasitics to the routed extraction (doc/plan.rst, Hold
+       repair): 5 ps in the partition's tree stage, 7 ps in the top's
+       global-route rounds, 2 ps (5 ps in mode shift) in the rounds on the
+       routed extraction, which the partition's route stage now runs too.
+       Port buffers of inputs with a period of setup slack become delay
+       cells instead of taking BUFx2 in series.
+     - hold1, route-top7
+   * - H2
+     - serious
+     - The chains were stitched by location before the clock tree, so most
+       links ran between branches and took the derates below the branch
+       point: 1,562 of the partition's buffers served scan inputs.
+     - The tree stage stitches the chains again in the order of the tree,
+       with the same lengths, each ending beside its scan ports. In
+       route-top7 the partition had 18 buffers on scan inputs and the top
+       none of its 298 of route-top6 left (hold_buffers.tcl).
+     - hold1, route-top7, scan shift check
+   * - H3
+     - moderate
+     - The top's last hold round at FF added 1,745 buffers, 1,340 of them at
+       the partitions' rx_data pins, which missed by about 3 ps each under
+       the derates of two trees that part at the clock port, and all of
+       which the 10 ps margin took.
+     - The top's rx_ port buffers become delay cells in its hold rounds
+       (1,085 of them in route-top7's round at FF), and the round at FF
+       inserted 123 buffers.
+     - hold1, route-top7
+   * - H4
+     - moderate
+     - The margins left were thin: setup +8.1 ps at the top, hold +0.6 ps at
+       FF in mode shift in the partition and +2.2 ps flat.
+     - The partition's setup at SS rose to +225.9 ps in route-top7, with
+       fewer buffers on its boundary inputs. The same run showed the flow's
+       shift-mode sessions measuring the rx_ budgets against another
+       register than sign-off, because the flow's timer leaves the registers
+       behind clock gates unclocked while test_mode is held: the partition
+       failed sign-off by -6.6 ps there. The shift constraints are now read
+       with test_mode free (read_shift_constraints); that fix has not yet
+       been through a whole run.
+     - route-top7; open

@@ -547,7 +547,17 @@ Chains             Level          Flops per chain (placement1)
 16 to 19           ``lbc_top``    550, 550, 550 and 547
 ================== ============== =========================================
 
-The lengths are those of placement run placement1 in Runs. The kit's SDFH has
+The lengths are those of placement run placement1 in Runs. Once the clock
+tree is built, the tree stage stitches the chains again with the same
+lengths, in the order of a walk of the tree from the clock port: the flops
+of one leaf follow each other, then those of the next leaf of the same
+branch. A link between two flops of one leaf shares their clock path up to
+the leaf and meets hold at FF without delay, where a link between branches
+takes the early and late derates on every buffer below the branch point.
+Each chain starts at the free flop nearest its scan input and ends at the
+one nearest its scan output, since the scan ports of a level sit together on
+its edge, and a link longer than 20 um is driven through a buffer beside its
+flop. The kit's SDFH has
 only an inverting output, and each chain runs from QN to the next flop's SI,
 so every flop inverts the shifted data. A chain of odd length returns the
 pattern inverted, and the test program must allow for it.
@@ -566,6 +576,54 @@ constraints state this by case analysis, and the scan shift check holds both
 high and fails if the shift constraints do not. In mode shift the tester's clock reaches ``clk_core`` through the
 clock controller, and with every divider gate open it reaches every register
 of both levels.
+
+Hold repair
+-----------
+
+Hold is repaired at FF and SS in both modes, with a margin over the
+constraints' 8 ps uncertainty that covers the change in slack from the
+repair's parasitics to the routed extraction. Each margin is derived from
+the measured change in run route-top6 (runs/hold1.rst):
+
+==================================== ========== ============================================
+Repair                               Margin     Derivation
+==================================== ========== ============================================
+Partition, after the tree, on        5 ps       1% of 4,821 endpoints within 20 ps of a miss
+placement estimates                             lost more than 5.6 ps to the extraction
+Top, global route rounds             7 ps       5% of 2,046 endpoints lost more than 6.5 ps;
+                                                the median change was -2.0 ps
+Partition, on the routed extraction  2 ps       only the nets that a round touches change in
+(route stage's rounds), mode func               its detailed route; after the last such round
+                                                of route-top6 sign-off read 0.8 ps less at
+                                                worst at FF
+Both levels, on the routed           5 ps       the shift budgets' reference register, which
+extraction, mode shift                          sign-off picks over three corners, lay 2.7 ps
+                                                earlier at FF than the flow's (route-top7)
+Top, on the routed extraction,       5 ps       flat timing found the top's paths into the
+mode func (ECO rounds)                          partitions 2.9 ps worse at FF than the top's
+                                                session with their timing views (route-top7)
+==================================== ========== ============================================
+
+In mode shift the flow's timer passes no clock through a clock gate whose
+test enable is held at 1, where sign-off's does, so the flow reads the shift
+constraints with test_mode free; otherwise the registers behind the gates
+go unclocked and the port budgets refer to another register than sign-off's
+(11 ps later at FF in route-top7's partition). The top's ECO rounds repair
+setup to 10 ps, so that the top keeps release 1.0's +8.1 ps.
+
+The partition's route stage ends with hold rounds at FF on its extraction,
+in mode shift and then in mode func, and routes again in detail only if
+they changed something; the top's ECO rounds do the same at the top.
+
+Before each hold repair, the port buffer of an input whose paths miss hold
+by less than the margin becomes one of the kit's delay cells, HB1xp67 to
+HB4xp67, the smallest that meets it, if the paths have at least 500 ps of
+setup slack at that corner and the buffer drives at most two pins. HB4xp67
+gives about 40 ps at FF into a small load, three BUFx2, at 1.4 times the
+area of one; at SS the delay cells are about three times slower than at FF,
+so only the rx_, rt_time and AXI inputs of the top and the rx_ inputs of the
+partition, whose budgets leave most of a period, take them. The dont-use
+lists keep every xp cell from the repairs themselves.
 
 Floorplan
 ---------

@@ -29,15 +29,15 @@ set ::clock_tree_built 1
 if {[info exists ::env(MODE)]} {
   set sdc constraints/$block.$::env(MODE).sdc
 }
-read_constraints $sdc
-# Free the test mode in mode shift
-# The timer passes no clock edge through a clock gate whose test enable is
-# held at 1, so with test_mode held the registers behind the dividers and the
-# register file's gates go untimed here. Sign-off times them, and found hold
-# misses of up to 6.9 ps from the AXI inputs to clk_t2 registers
-# (route-top3).
+# In mode shift the constraints are read with test_mode free, so that the
+# registers behind the dividers and the register file's gates are clocked
+# (read_shift_constraints). Sign-off times them, and with test_mode held
+# here a round missed hold misses of up to 6.9 ps from the AXI inputs to
+# clk_t2 registers (route-top3).
 if {[info exists ::env(MODE)] && $::env(MODE) eq "shift"} {
-  unset_case_analysis [get_ports test_mode]
+  read_shift_constraints $sdc
+} else {
+  read_constraints $sdc
 }
 set_dont_use $dont_use
 set_kit_rc
@@ -61,6 +61,12 @@ foreach inst [$block_db getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# Setup margin of the setup repairs
+# The top repairs setup to 10 ps on its extraction: with 0 ps, its last
+# round left +0.5 ps and sign-off +0.4 ps in route-top7, against the
+# +8.1 ps of release 1.0 that later releases must keep.
+set setup_margin [expr {$block eq "lbc_top" ? 10 : 0}]
+
 # Repair
 global_route -start_incremental
 if {$repair in {setup last}} {
@@ -74,14 +80,22 @@ if {$repair eq "setup"} {
   if {[llength [info procs allow_setup_vts]]} {
     allow_setup_vts
   }
-  repair_timing -setup -setup_margin 0 -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 } elseif {$repair eq "hold"} {
   # These rounds read the extracted parasitics of the routed level, and
   # only the nets that a round touches change in its detailed route: in
   # run route-top6 the last hold round at FF repaired 4 endpoints below
   # 5 ps, and sign-off then found +5.2 ps (func) and +4.2 ps (shift) at
-  # worst at FF. 2 ps covers that change.
-  repair_hold 2
+  # worst at FF. 2 ps covers that change. Two cases keep 3 ps more, 5 ps:
+  # - mode shift, where the port budgets refer to the register nearest the
+  #   mean clock arrival at every corner, which sign-off picks over three
+  #   corners and a session of one corner here over one: in route-top7 the
+  #   partition's was 2.7 ps earlier at FF in sign-off;
+  # - the top, whose paths into the partitions flat timing finds worse than
+  #   the top's sessions with the partitions as timing views: in route-top7
+  #   -1.1 ps flat at FF against +1.8 ps in the top's sign-off.
+  set hold_margin [expr {$block eq "lbc_top" || ([info exists ::env(MODE)] && $::env(MODE) eq "shift") ? 5 : 2}]
+  repair_hold $hold_margin
 } elseif {$repair ne "last"} {
   utl::error FLW 801 "Unknown repair '$repair'."
 }
@@ -203,7 +217,7 @@ if {$repair eq "last"} {
   if {[llength [info procs allow_setup_vts]]} {
     allow_setup_vts
   }
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 }
 detailed_placement
 check_placement -verbose

@@ -21,7 +21,11 @@ set ::clock_tree_built 1
 if {[info exists ::env(MODE)]} {
   set sdc constraints/$block.$::env(MODE).sdc
 }
-read_constraints $sdc
+if {[info exists ::env(MODE)] && $::env(MODE) eq "shift"} {
+  read_shift_constraints $sdc
+} else {
+  read_constraints $sdc
+}
 set_dont_use $dont_use
 set_kit_rc
 

@@ -20,7 +20,11 @@ set ::clock_tree_built 1
 if {[info exists ::env(MODE)]} {
   set sdc constraints/$block.$::env(MODE).sdc
 }
-read_constraints $sdc
+if {[info exists ::env(MODE)] && $::env(MODE) eq "shift"} {
+  read_shift_constraints $sdc
+} else {
+  read_constraints $sdc
+}
 set_dont_use $dont_use
 set_kit_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer

@@ -40,6 +40,10 @@ route-top5 lbc_top      routed     4bd2ee8   -87.4  -302.9 -6.2      0     0    
 route-top5 lbc_top      ECO        4bd2ee8   +8.0   0      +5.2      0     --         after the hold stage
 route-top5 lbc_top      sign-off   4bd2ee8   +8.1   0      +4.2      0     --         2,017 own cells, 16 macros
 route-top6 lbc_top      sign-off   b339575   +8.1   0      +4.2      0     --         from empty; SIGNOFF PASS
+route-top7 lbc_port     global rt  7a00fb1   +210.8 0      +1.2      --    0          4,020 (tree stage); 568 hold buffers
+route-top7 lbc_port     sign-off   7a00fb1   +213.3 0      -6.6      0     0          4,021; shift hold FAIL
+route-top7 lbc_top      global rt  7a00fb1   -227.0 -646.8 +7.0      --    0          after hold repair; 322 hold buffers
+route-top7 lbc_top      sign-off   7a00fb1   +0.4   0      +1.8      0     --         1,907 own cells; slew FAIL
 ========== ============ ========== ========= ====== ====== ========= ===== ========== ===============================
 
 Runs marked f756834 were made with the scripts of that commit before it was
@@ -53,6 +57,15 @@ own reports. route-top1 did not route; its record gives the causes.
 route-top2's sign-off row is the sign-off command's, with the partitions as
 their timing views: hold is the worst over both modes (shift mode at FF),
 and DRC counts the deck's markers on the GDS.
+
+route-top7 built the hold recovery flow of runs/hold1.rst from an empty
+build folder: hold buffers 589 per partition and 502 in the top, against
+3,021 and 2,235. It failed sign-off on the partition's shift-mode hold at
+FF, on five top pins over the slew limit and on flat hold at FF; its record
+(route-top7.rst) gives the causes and the fixes that followed. The top's
+global route row is the stage report's at SS (setup, with clk_p2_3's -9.5
+ps in the total) and the last round's at FF (hold); route-top5 had -101.2 ps
+there.
 
 route-top3's and route-top4's sign-off rows are the sign-off command's in
 the same way (hold in shift mode at FF; route-top3 -6.9 ps at SS). Its global route figure is the stage

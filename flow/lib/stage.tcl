@@ -17,6 +17,38 @@ proc read_constraints {sdc} {
   puts "Constraints read cleanly from $sdc"
 }
 
+# Read the constraints of mode shift with test_mode left free
+# In mode shift the sign-off timer passes scan_clk through the clock gates
+# whose test enable is held at 1, and this one does not, so here the
+# registers behind the dividers and the register gates would be unclocked
+# while the constraints measure the mean clock arrival that the port
+# budgets refer to. In route-top7 the partition's rx_ budgets then referred
+# to a clk_core register 11 ps later at FF than sign-off's reference, and
+# the flow saw +4.3 ps of hold where sign-off found -6.6 ps. So the shift
+# constraints are read with the case analysis on test_mode dropped, which
+# clocks every register; the timer then also sees the bypass paths that
+# test_mode would shut, which only adds paths.
+proc read_shift_constraints {sdc} {
+  rename ::set_case_analysis ::lbc_set_case_analysis
+  proc ::set_case_analysis {value objects} {
+    set kept {}
+    foreach object $objects {
+      if {[get_full_name $object] ne "test_mode"} {
+        lappend kept $object
+      }
+    }
+    if {[llength $kept]} {
+      ::lbc_set_case_analysis $value $kept
+    }
+  }
+  set failed [catch {read_constraints $sdc} message]
+  rename ::set_case_analysis ""
+  rename ::lbc_set_case_analysis ::set_case_analysis
+  if {$failed} {
+    error $message
+  }
+}
+
 # Gate: every endpoint constrained, no loop, every clock defined
 proc gate_constraints {} {
   if {![check_setup -verbose]} {
@@ -179,15 +211,17 @@ proc repair_hold {margin args} {
 # port's paths miss hold by less than the margin, that buffer becomes the
 # smallest of the kit's delay cells HB1xp67 to HB4xp67 of its flavour that
 # meets the margin, so the repair that follows needs no cell of its own
-# there; HB4xp67 is the last try. At FF, HB4xp67 gives about 40 ps into a
+# there; HB4xp67 is the last try, and a delay cell that an earlier round
+# chose grows from the next size. At FF, HB4xp67 gives about 40 ps into a
 # small load, against 13 to 15 ps for BUFx2, at 1.4 times its area; in run
 # route-top6 an input port that missed hold by 25 ps took three BUFx2. At
 # SS the delay cells are about three times slower than at FF, against two
 # times for BUFx2, so only a port whose paths have at least 500 ps of setup
 # slack at FF changes: the rx_, rt_time and AXI inputs, whose budgets leave
 # most of a period, and not the half-period boundary and scan inputs. Only
-# a buffer that drives at most two pins changes, since a delay cell drives
-# weakly. The dont-use lists bar every xp cell, so no repair adds them.
+# a buffer that drives at most two pins changes, and no delay cell may give
+# its output more than 100 ps of slew at the session's corner, since a
+# delay cell drives weakly. The dont-use lists bar every xp cell, so no repair adds them.
 # The caller estimates the parasitics again afterwards, since the timer's
 # estimate does not follow a swap of masters.
 proc slow_input_buffers {margin} {
@@ -204,7 +238,14 @@ proc slow_input_buffers {margin} {
       continue
     }
     set inst [[lindex $loads 0] getInst]
-    if {![regexp {^BUFx2_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> flavour]} {
+    set first 1
+    if {[regexp {^HB([1-4])xp67_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> size flavour]} {
+      # A delay cell from an earlier round grows from the next size
+      set first [expr {$size + 1}]
+    } elseif {![regexp {^BUFx2_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> flavour]} {
+      continue
+    }
+    if {$first > 4} {
       continue
     }
     set output [$inst findITerm Y]
@@ -219,13 +260,25 @@ proc slow_input_buffers {margin} {
     }
     incr tried
     set cell [get_cells [$inst getName]]
-    foreach size {1 2 3 4} {
+    set kept [get_property $cell ref_name]
+    foreach size [lrange {1 2 3 4} [expr {$first - 1}] end] {
       replace_cell $cell [lindex [get_lib_cells */HB${size}xp67_ASAP7_75t_$flavour] 0]
+      # A delay cell whose output slew passes 100 ps at this corner drives
+      # too long a wire for it, and the last size that stayed under is kept.
+      if {[get_property $pin slew_max] > 100.0} {
+        replace_cell $cell [lindex [get_lib_cells */$kept] 0]
+        break
+      }
+      set kept [get_property $cell ref_name]
       set slack [get_property $pin slack_min]
       if {$slack >= $margin} {
         break
       }
     }
+    if {![string match HB* $kept]} {
+      continue
+    }
+    set size [string index $kept 2]
     dict incr sizes HB${size}xp67
     incr swapped
   }

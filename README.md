@@ -23,6 +23,26 @@ ECO now upsizes such drivers. The hand-off was built from route-top6
 (handoff/), and `signoff run --release` passes at both levels on its
 databases: this is release 1.0 (doc/release-1.0.rst).
 
+Release 1.0 is commit 57b43da (tag `release-1.0`), built and signed off in
+run route-top6. `git worktree add ../lbc-1.0 release-1.0`, then
+`make signoff THREADS=8` in that checkout with an empty build folder,
+rebuilds it (about 3 hours).
+
+Release 1.1, hold-buffer and area recovery, is in progress (runs/hold1.rst,
+runs/route-top7.rst). Its flow changes (commit 7a00fb1 and later) stitch the
+scan chains again along the clock tree, make the buffers of hold-critical
+input ports delay cells, derive every hold margin from measured slack
+changes (doc/plan.rst, Hold repair) and give the partition hold rounds on
+its routed extraction. Run route-top7 built them from empty: 589 hold
+buffers per partition and 502 in the top, against 3,021 and 2,235 in
+release 1.0, and fewer cells, less area and less power at both levels. It
+failed sign-off on the partition's hold in mode shift at FF (-6.6 ps), on
+five top pins over the slew limit (up to 472 ps), on flat hold at FF
+(-1.1 ps) and on the top's setup target (+0.4 ps against release 1.0's
++8.1 ps). The first three have fixes in the flow that no whole run has been
+through yet; the slew pins' cause is open. The targets table below stays
+that of release 1.0.
+
 ## Targets
 
 Figures come from run route-top6 (commit b339575, both levels from an
@@ -72,6 +92,18 @@ in both modes.
 RTL freeze: the RTL is frozen at e1c98ed, from which both levels are built to
 GDS. A later change to it needs a reason from a report, a review or a failing
 test. No change has been made since.
+
+Open for release 1.1 (run route-top7):
+
+* A whole `make signoff` from an empty build folder of the flow with the
+  fixes that followed route-top7, then `make handoff` and `signoff run
+  --release` at both levels, doc/release-1.1.rst and runs/signoff.csv from
+  that run.
+* Five top pins over the 320 ps slew limit after the ECO (cause not found).
+* The top's setup against release 1.0's +8.1 ps: the ECO now repairs setup
+  to 10 ps, not yet run.
+* handoff/lbc_port/ holds route-top7's partition views (the partition's
+  `rebuilt` check compares them); the rest of handoff/ is route-top6's.
 
 Open (runs route-top5 and route-top6):
 
