@@ -357,7 +357,7 @@ paths (runs/hold1.rst) and fixed there.
      - The tree stage stitches the chains again in the order of the tree,
        with the same lengths, each ending beside its scan ports. In
        route-top7 the partition had 18 buffers on scan inputs and the top
-       none of its 298 of route-top6 left (hold_buffers.tcl).
+       7, against 1,562 and 298 in route-top6 (hold_buffers.tcl).
      - hold1, route-top7, scan shift check
    * - H3
      - moderate
