@@ -165,3 +165,24 @@ port wires. Both were changed before the commit.
 A top hold round at FF of the fix, on route-top6's tree stage database and
 partition views, made 1,067 port buffers delay cells and inserted 340
 buffers for 246 endpoints, against 1,745 for 1,340 in route-top6's round.
+
+Experiment after route-top7: shift constraints with test_mode free
+------------------------------------------------------------------
+
+The partition's stages from synthesis to route were built again in an
+experiment build with the files of commit f8ad9f2 (6 threads). Reading the
+shift constraints with test_mode free, the tree stage's round in mode shift
+at FF found what the earlier flow had missed: 112 rx_ port delay cells grew
+by one or more sizes and 84 buffers were inserted for 84 endpoints. The
+route stage's round in mode shift at FF (5 ps on the extraction) found 126
+endpoints and inserted 126 buffers, so the partition had 778 hold buffers
+before its func round. At global route its setup at SS was +186.9 ps
+(clk_p2) and hold at FF +1.2 ps.
+
+The route stage's detailed route after those rounds stopped on a pin
+without access point (DRT-1231) three times, on the scan input or scan
+enable pins of lookup and delay line flops beside the new buffers; the
+stage runs such a round again with the pin's net cleared, and the fourth
+try routed clean. The experiment's partition was not taken to its final
+stage or through sign-off in this session, so whether the shift-mode hold at
+FF now passes sign-off is not known yet.
