@@ -69,6 +69,11 @@ set setup_margin [expr {$block eq "lbc_top" ? 10 : 0}]
 
 # Repair
 global_route -start_incremental
+# A level's own repairs come first (flow/BLOCK/eco_repair.tcl), with the
+# round's corner, mode and kind of repair in scope.
+if {[file exists $flow_dir/$block/eco_repair.tcl]} {
+  source $flow_dir/$block/eco_repair.tcl
+}
 if {$repair in {setup last}} {
   # The test controls are released from case analysis for the slew repair,
   # as in the placement stage.

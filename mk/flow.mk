@@ -134,7 +134,7 @@ $(eval $(call route_stages,lbc_top,))
 # buffers and inverters that still drive a pin over the slew limit (clock
 # pins over 60 ps at SS), repairs setup at SS again without removing hold
 # buffers, and routes again only where it changed something.
-key_eco_lbc_top := $(call content_key,flow/eco.tcl scripts/report_clocks.tcl,$(key_route_lbc_top))
+key_eco_lbc_top := $(call content_key,flow/eco.tcl $(wildcard flow/lbc_top/eco_repair.tcl) scripts/report_clocks.tcl,$(key_route_lbc_top))
 eco_command = sh -c 'rm -f $(BUILD)/$(1)/reports/5_eco.clear_*.txt \
   && $(call openroad_command,$(1),$(2) CORNER=ss REPAIR=setup INPUT=5_route SPEF=5_route_ss.spef OUTPUT=5_eco ROUTE=0,eco) \
   && $(call openroad_command,$(1),$(2) MODE=shift CORNER=ss REPAIR=hold INPUT=5_eco SPEF=5_route_ss.spef OUTPUT=5_eco ROUTE=0,eco) \
@@ -150,7 +150,7 @@ $(eval $(call flow_stage,lbc_top,eco,5_eco.odb,$(stamp_route_lbc_top),$(call eco
 # their registers, and in route-top4 that left 3 hold misses at FF, up to
 # -16.4 ps. This round repairs them on the parasitics extracted after that
 # round and routes again.
-key_eco_hold_lbc_top := $(call content_key,flow/eco.tcl scripts/report_clocks.tcl,$(key_eco_lbc_top) hold ff)
+key_eco_hold_lbc_top := $(call content_key,flow/eco.tcl $(wildcard flow/lbc_top/eco_repair.tcl) scripts/report_clocks.tcl,$(key_eco_lbc_top) hold ff)
 eco_hold_command = sh -c 'rm -f $(BUILD)/$(1)/reports/5_eco_hold.clear_*.txt \
   && $(call eco_round,$(call openroad_command,$(1),$(2) $(route_env_$(1)) CORNER=ff REPAIR=hold INPUT=5_eco SPEF=5_eco_ff.spef OUTPUT=5_eco_hold ROUTE=1,eco)) \
   && $(call stage_reports,$(1),5_eco_hold,extracted,$(2))'
