@@ -55,6 +55,15 @@ proc lbc_split_far_loads {limit_ps distance_um} {
       puts "Slow pins on $name: no single driving pin, left alone"
       continue
     }
+    # A tie cell's net carries no transition, and a buffer in the middle of
+    # it became the driver of 768 SRAM mask pins, at 10.6 ns of slew, in a
+    # trial on route-top7's top. A group of more than 8 pins is left to
+    # repair_design, since one buffer is no cure for it either.
+    set driver_master [get_property [get_cells -of_objects $driver] ref_name]
+    if {[string match TIE* $driver_master] || [llength $slow] > 8} {
+      puts "Slow pins on $name: [llength $slow] pins behind $driver_master, left alone"
+      continue
+    }
     set from [lbc_pin_xy $driver]
     if {$from eq ""} {
       continue
