@@ -106,3 +106,55 @@ if {$repair in {setup last}} {
   set limit_ps [expr {0.9 * 320}]
   puts "Nets split for data pins over $limit_ps ps: [lbc_split_far_loads $limit_ps 40]"
 }
+
+# Hold at the partitions' response inputs, beyond the margin
+# The partition's timing view puts the hold constraint of a pin 12 ps lower
+# than flat timing finds it on the response inputs (rsp_): on u_port2's
+# rsp_transit[11] in a trial on route-top7's top, the view gave 128.2 ps
+# where flat timing had a capture latency of 181.7 ps, a hold time of
+# 7.2 ps and 48.3 ps of data path inside the partition at FF (140.6 ps). The
+# view's slack of +8.5 ps was -4.4 ps flat, on 17 paths into u_port2. The
+# rx_ inputs, 750 of whose pins lay under 12 ps in the view, passed flat.
+# So in the hold rounds at FF in mode func, each partition input outside the
+# rx_ interface whose hold slack in the view is under the top's margin of
+# 5 ps plus that 12.4 ps gets a BUFx2 of its own in front of it, up to
+# three, until it reaches that target. Hold in mode shift follows, since
+# the same pins and registers are timed there on scan_clk. The buffers are
+# named hold_gap_*, and scripts/hold_buffers.tcl counts them with the rest.
+proc lbc_gap_hold_pins {target_ps} {
+  set added 0
+  set pins {}
+  foreach pin [get_pins -quiet u_port*/*] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set name [get_property $pin lib_pin_name]
+    if {[string match rx_* $name] || [string match clk* $name]} {
+      continue
+    }
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack eq "INF" || $slack >= $target_ps} {
+      continue
+    }
+    lappend pins $pin
+  }
+  foreach pin $pins {
+    for {set try 0} {$try < 3} {incr try} {
+      set slack [get_property $pin slack_min]
+      if {$slack >= $target_ps} {
+        break
+      }
+      incr added
+      set at [lbc_pin_xy $pin]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -location $at \
+        -buffer_name hold_gap_$::lbc_eco_round_tag\_$added -net_name hold_gap_$::lbc_eco_round_tag\_${added}_net
+      puts "Gap buffer $added for [get_full_name $pin] at [format %.1f $slack] ps"
+    }
+  }
+  return $added
+}
+if {$repair eq "hold" && $corner eq "ff" && !([info exists ::env(MODE)] && $::env(MODE) eq "shift")} {
+  set ::lbc_eco_round_tag [file rootname $::env(OUTPUT)]
+  set gap_target [expr {5 + 12.4}]
+  puts "Buffers for partition inputs under $gap_target ps of hold: [lbc_gap_hold_pins $gap_target]"
+}
