@@ -40,8 +40,15 @@ proc cell_area {inst} {
   set master [$inst getMaster]
   return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
+# The top's ECO puts buffers named hold_gap_* in front of partition inputs
+# for hold (flow/lbc_top/eco_repair.tcl); they count with the rest unless
+# FIRST or LAST picks one round's numbers.
+set whole [expr {![info exists ::env(FIRST)] && ![info exists ::env(LAST)]}]
+set gap_buffers 0
 foreach inst [$block getInsts] {
-  if {![regexp {^hold(\d+)$} [$inst getName] -> number] || $number < $first || $number > $last} {
+  if {$whole && [string match hold_gap_* [$inst getName]]} {
+    incr gap_buffers
+  } elseif {![regexp {^hold(\d+)$} [$inst getName] -> number] || $number < $first || $number > $last} {
     continue
   }
   incr total
@@ -85,6 +92,7 @@ foreach inst [$block getInsts] {
 }
 
 puts "Hold buffers in [file tail $::env(DB)]: $total, [format %.2f $total_area] um2"
+puts "Of them in front of partition inputs (hold_gap_*): $gap_buffers"
 puts [format "%8s  %s" buffers endpoint]
 foreach {key count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
   puts [format "%8d  %s" $count $key]
