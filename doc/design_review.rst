@@ -347,8 +347,10 @@ paths (runs/hold1.rst) and fixed there.
        global-route rounds, 2 ps (5 ps in mode shift) in the rounds on the
        routed extraction, which the partition's route stage now runs too.
        Port buffers of inputs with a period of setup slack become delay
-       cells instead of taking BUFx2 in series.
-     - hold1, route-top7
+       cells instead of taking BUFx2 in series. In route-top8 the
+       partition has 778 hold buffers and the top 514, against 3,021 and
+       2,235 in route-top6.
+     - hold1, route-top7, route-top8
    * - H2
      - serious
      - The chains were stitched by location before the clock tree, so most
@@ -357,8 +359,9 @@ paths (runs/hold1.rst) and fixed there.
      - The tree stage stitches the chains again in the order of the tree,
        with the same lengths, each ending beside its scan ports. In
        route-top7 the partition had 18 buffers on scan inputs and the top
-       7, against 1,562 and 298 in route-top6 (hold_buffers.tcl).
-     - hold1, route-top7, scan shift check
+       7, against 1,562 and 298 in route-top6 (hold_buffers.tcl); in
+       route-top8, 23 and 10.
+     - hold1, route-top7, route-top8, scan shift check
    * - H3
      - moderate
      - The top's last hold round at FF added 1,745 buffers, 1,340 of them at
@@ -367,8 +370,9 @@ paths (runs/hold1.rst) and fixed there.
        which the 10 ps margin took.
      - The top's rx_ port buffers become delay cells in its hold rounds
        (1,085 of them in route-top7's round at FF), and the round at FF
-       inserted 123 buffers.
-     - hold1, route-top7
+       inserted 123 buffers. In route-top8 the top's global-route round at
+       FF in mode func inserted 12, and all its rounds 514.
+     - hold1, route-top7, route-top8
    * - H4
      - moderate
      - The margins left were thin: setup +8.1 ps at the top, hold +0.6 ps at
@@ -379,6 +383,10 @@ paths (runs/hold1.rst) and fixed there.
        register than sign-off, because the flow's timer leaves the registers
        behind clock gates unclocked while test_mode is held: the partition
        failed sign-off by -6.6 ps there. The shift constraints are now read
-       with test_mode free (read_shift_constraints); that fix has not yet
-       been through a whole run.
-     - route-top7; open
+       with test_mode free (read_shift_constraints). In route-top8 the
+       margins are wider than in release 1.0: partition setup +183.6 ps,
+       top setup +10.8 ps (the ECO repairs setup to 10 ps), hold at FF +1.2
+       ps in the partition in mode shift, +5.2 ps at the top and +4.7 ps
+       flat (the top buffers the partition's rsp_ inputs for a gap of 12.4
+       ps between their timing view and flat timing, eco-trial1).
+     - route-top7, eco-trial1, route-top8

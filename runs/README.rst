@@ -44,6 +44,11 @@ route-top7 lbc_port     global rt  7a00fb1   +210.8 0      +1.2      --    0    
 route-top7 lbc_port     sign-off   7a00fb1   +213.3 0      -6.6      0     0          4,021; shift hold FAIL
 route-top7 lbc_top      global rt  7a00fb1   -227.0 -646.8 +7.0      --    0          after hold repair; 322 hold buffers
 route-top7 lbc_top      sign-off   7a00fb1   +0.4   0      +1.8      0     --         1,907 own cells; slew FAIL
+eco-trial1 lbc_top      sign-off   b8de178   +11.6  0      +4.0      --    --         on route-top7's routed top; partial
+route-top8 lbc_port     global rt  69471b7   +186.9 0      +1.2      --    0          after the tree's 652 hold buffers
+route-top8 lbc_port     sign-off   79a3905   +183.6 0      +1.2      0     0          4,036; 778 hold buffers; PASS
+route-top8 lbc_top      global rt  79a3905   -95.8  -479.5 +7.0      --    0          after hold repair; 302 hold buffers
+route-top8 lbc_top      sign-off   79a3905   +10.8  0      +5.2      0     --         1,937 own cells; 514 hold buffers; PASS
 ========== ============ ========== ========= ====== ====== ========= ===== ========== ===============================
 
 Runs marked f756834 were made with the scripts of that commit before it was
@@ -77,7 +82,20 @@ sign-off row is the sign-off command's (hold in shift mode at FF). Its
 global route overflow is the stage's first route; the hold rounds' routes
 may leave blocked gcells to the detailed router.
 
+eco-trial1 ran the top's ECO, hold and final stages twice on a copy of
+route-top7's routed top, with the long-net split and then the buffers in
+front of partition inputs; its row is the second trial's partial sign-off
+(electrical, slack, power and size only) and flat hold there was +2.3 ps.
+
+route-top8 is release 1.1: both levels from an empty build folder in one
+``make signoff``, MAKE SIGNOFF PASS; its checkout moved from 69471b7 to
+79a3905 before the stages that read the changed files (route-top8.rst).
+Its sign-off rows are the sign-off command's (hold in mode shift at FF for
+the partition, both modes at FF for the top); the global route rows are the
+stage reports' (the partition's hold buffers after its tree stage).
+
 Records: placement1.rst, grt-trial1.rst, grt-top2.rst, cts-route1.rst,
 cts-top1.rst, cts-top2.rst, route2.rst, route-top1.rst, route-top2.rst,
-route-top3.rst, route-top4.rst, route-top5.rst, route-top6.rst. Sign-off
-figures of each recorded whole run are in signoff.csv, now route-top6's.
+route-top3.rst, route-top4.rst, route-top5.rst, route-top6.rst, hold1.rst,
+route-top7.rst, eco-trial1.rst, route-top8.rst. Sign-off figures of each
+recorded whole run are in signoff.csv, now route-top8's.
