@@ -1,7 +1,8 @@
 Gilgit-LBC 1.1
 ==============
 
-Release 1.1 is the block as built by run route-top8: both levels from
+Release 1.1 is commit 7cb16e2 (tag ``release-1.1``), the block as built by
+run route-top8: both levels from
 synthesis to GDS in one ``make signoff THREADS=8 SIGNOFF_RECORD=--record``
 from an empty build folder in a clean checkout, followed by ``make
 handoff`` in the same folder. The run started at commit 69471b7, and its

@@ -29,9 +29,11 @@ release 1.0, and fewer cells, less area and less power at both levels.
 Release 1.0 is commit 57b43da (tag `release-1.0`), built and signed off in
 run route-top6. `git worktree add ../lbc-1.0 release-1.0`, then
 `make signoff THREADS=8` in that checkout with an empty build folder,
-rebuilds it (about 3 hours). Release 1.1 rebuilds the same way from its
-commit (about 5 hours 10 minutes; the partition's route stage alone took
-two hours in route-top8).
+rebuilds it (about 3 hours). Release 1.1 is commit 7cb16e2 (tag
+`release-1.1`), whose flow files are those of 79a3905; it rebuilds the same
+way from its tag (about 5 hours 10 minutes; the partition's route stage
+alone took two hours in route-top8). The figures below come from
+route-top8.
 
 ## Targets
 
