@@ -158,3 +158,19 @@ if {$repair eq "hold" && $corner eq "ff" && !([info exists ::env(MODE)] && $::en
   set gap_target [expr {5 + 12.4}]
   puts "Buffers for partition inputs under $gap_target ps of hold: [lbc_gap_hold_pins $gap_target]"
 }
+
+# Repair setup without pin swaps
+# A swapped net is estimated from its placement instead of read from the
+# extracted parasitics, so the repair's gain from a swap is not real and is
+# lost again after the round's route. Every setup repair of these rounds
+# gets -skip_pin_swap.
+if {$repair in {setup last} && ![llength [info commands lbc_stock_repair_timing]]} {
+  rename repair_timing lbc_stock_repair_timing
+  proc repair_timing {args} {
+    if {"-setup" in $args && "-skip_pin_swap" ni $args} {
+      lappend args -skip_pin_swap
+      puts "repair_timing $args"
+    }
+    uplevel 1 [list lbc_stock_repair_timing {*}$args]
+  }
+}
