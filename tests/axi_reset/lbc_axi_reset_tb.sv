@@ -10,6 +10,7 @@ module lbc_axi_reset_tb;
   localparam int RESET_LOW      = 4;
   localparam int RESPONSE_QUIET = 4;
   localparam int SETTLE         = 80;
+  localparam real EDGE_GAP_NS   = 0.001;
 
   localparam logic [1:0] OKAY = 2'd0;
 
@@ -195,6 +196,7 @@ module lbc_axi_reset_tb;
   logic [1:0]  rresp_sample;
   logic [31:0] rdata_sample;
   logic [38:0] outputs_at_edge;
+  int unsigned read_taken_edge;
 
   // stop with a reason
   task automatic fail(input string reason);
@@ -334,6 +336,7 @@ module lbc_axi_reset_tb;
       next_t2();
       if (cycle - start > ACCESS_TIMEOUT) fail($sformatf("axi: read of %h not taken", addr));
     end while (!arready_sample);
+    read_taken_edge = cycle;
     axi_arvalid = 1'b0;
     outstanding = READ;
     axi_rready = 1'b1;
@@ -367,13 +370,31 @@ module lbc_axi_reset_tb;
     $display("edge %0d: master in reset", cycle);
   endtask
 
+  // Assert rst_axi_n just after the next clk_core edge and release it just
+  // before the edge RESET_LOW cycles later. A pulse of the minimum length
+  // whose ends lie that close to two clk_t2 edges may be taken by the
+  // synchronizer's first flop at the middle edge alone, because a flop that
+  // samples a changing input can settle either way. The pulse ends 2 ps short
+  // so that the zero-delay simulation gives that outcome.
+  task automatic pulse_at_edges();
+    @(posedge clk_core);
+    #(EDGE_GAP_NS);
+    rst_axi_n = 1'b0;
+    repeat (RESET_LOW - 1) @(posedge clk_core);
+    @(negedge clk_core);
+    #(2.0 * quarter_ns - EDGE_GAP_NS);
+    rst_axi_n = 1'b1;
+  endtask
+
   // Present one access just after a clk_t2 edge E and assert rst_axi_n for
   // the minimum time so that it falls before edge E + fall_edge. The master
   // enters its own reset at once (master_edges 0) or at its first or second
-  // clk_t2 edge in reset. Returns whether the access was transferred.
+  // clk_t2 edge in reset. With at_edges set, each end of the pulse lies
+  // EDGE_GAP_NS from a clock edge instead of at the drive time. Returns
+  // whether the access was transferred.
   task automatic cut_off(input bit is_write, input logic [15:0] addr, input logic [31:0] data,
-                         input int fall_edge, input int master_edges, output bit transferred,
-                         output bit ready_seen);
+                         input int fall_edge, input int master_edges, input bit at_edges,
+                         output bit transferred, output bit ready_seen);
     int          stop_edge;
     int          edges_in_reset;
     bit          in_reset;
@@ -399,8 +420,19 @@ module lbc_axi_reset_tb;
     end
     $display("edge %0d: E, %s of %h presented, rst_axi_n falls before E+%0d", cycle, kind, addr, fall_edge);
 
+    if (at_edges && fall_edge < 2) begin
+      fail("setup: a pulse at the edges needs fall 2 or later");
+    end
+
     for (int offset = 0; offset <= fall_edge + RESET_LOW - 1; offset++) begin
       if (offset > 0) step();
+
+      // start the pulse beside the coming edge
+      if (at_edges && offset == fall_edge - 2) begin
+        fork
+          pulse_at_edges();
+        join_none
+      end
 
       // handshake at a clk_t2 edge, then the master's own reset
       if (offset > 0 && offset % 2 == 0) begin
@@ -433,7 +465,7 @@ module lbc_axi_reset_tb;
 
       // assert rst_axi_n
       if (offset == fall_edge - 1) begin
-        rst_axi_n = 1'b0;
+        if (!at_edges) rst_axi_n = 1'b0;
         in_reset = 1'b1;
         $display("edge %0d: rst_axi_n falls", cycle);
         if (master_edges == 0) begin
@@ -482,9 +514,9 @@ module lbc_axi_reset_tb;
     bit ready_seen;
     repeat (4) next_t2();
     if (is_write) begin
-      cut_off(1'b1, LOOKUP0_7, CUT_DATA, fall, 2, transferred, ready_seen);
+      cut_off(1'b1, LOOKUP0_7, CUT_DATA, fall, 2, 1'b0, transferred, ready_seen);
     end else begin
-      cut_off(1'b0, LATE0, 32'd0, fall, 2, transferred, ready_seen);
+      cut_off(1'b0, LATE0, 32'd0, fall, 2, 1'b0, transferred, ready_seen);
     end
     if (!transferred) begin
       fail("setup: the access was not transferred at E+4");
@@ -497,15 +529,46 @@ module lbc_axi_reset_tb;
     read(RT_HIGH, TIME_BEFORE[63:32]);
   endtask
 
+  // rst_axi_n taken at one clk_t2 edge, the edge of the transfer: the first
+  // access to the same port must get its own answer
+  // The abandoned access still reaches port 0, and its answer arrives at the
+  // clk_core edge at which the next access starts to wait for its own.
+  task automatic stale_one_edge(input bit is_write);
+    bit          transferred;
+    bit          ready_seen;
+    int unsigned release_edge;
+    repeat (4) next_t2();
+    if (is_write) begin
+      cut_off(1'b1, LOOKUP0_7, CUT_DATA, fall, 1, 1'b1, transferred, ready_seen);
+    end else begin
+      cut_off(1'b0, LATE0, 32'd0, fall, 1, 1'b1, transferred, ready_seen);
+    end
+    if (!transferred) begin
+      fail("setup: the access was not transferred at E+4");
+    end
+
+    // read at once, and check when the slave takes it
+    // The synchronizer takes the release at release_edge, so the slave
+    // raises ARREADY two clk_t2 edges later and the read is taken at the
+    // clk_t2 edge after that.
+    release_edge = cycle;
+    read(EARLY0, EARLY0_VALUE);
+    if (read_taken_edge != release_edge + 6) begin
+      fail($sformatf("axi: first read taken at edge %0d, expected %0d", read_taken_edge, release_edge + 6));
+    end
+    read(LATE0, LATE0_VALUE);
+    read(RT_HIGH, TIME_BEFORE[63:32]);
+  endtask
+
   // rst_axi_n with ready high and valid low: nothing may be transferred or sent on
   task automatic no_transfer(input int kind, input int master_edges);
     bit transferred;
     bit ready_seen;
     repeat (4) next_t2();
     case (kind)
-      PRESENT_WRITE:  cut_off(1'b1, LATE0, CUT_DATA, fall, master_edges, transferred, ready_seen);
-      PRESENT_LOOKUP: cut_off(1'b1, LOOKUP0_7, CUT_DATA, fall, master_edges, transferred, ready_seen);
-      default:        cut_off(1'b0, LATE0, 32'd0, fall, master_edges, transferred, ready_seen);
+      PRESENT_WRITE:  cut_off(1'b1, LATE0, CUT_DATA, fall, master_edges, 1'b0, transferred, ready_seen);
+      PRESENT_LOOKUP: cut_off(1'b1, LOOKUP0_7, CUT_DATA, fall, master_edges, 1'b0, transferred, ready_seen);
+      default:        cut_off(1'b0, LATE0, 32'd0, fall, master_edges, 1'b0, transferred, ready_seen);
     endcase
     if (transferred) begin
       fail("setup: the access was transferred");
@@ -576,13 +639,15 @@ module lbc_axi_reset_tb;
     read(RT_HIGH, TIME_BEFORE[63:32]);
 
     case (test_name)
-      "stale_read":         stale_answer(1'b0);
-      "stale_write":        stale_answer(1'b1);
-      "no_transfer_write":  no_transfer(PRESENT_WRITE, 0);
-      "no_transfer_sync":   no_transfer(PRESENT_WRITE, 1);
-      "no_transfer_lookup": no_transfer(PRESENT_LOOKUP, 0);
-      "no_transfer_read":   no_transfer(PRESENT_READ, 0);
-      default:              fail($sformatf("unknown test %s", test_name));
+      "stale_read":           stale_answer(1'b0);
+      "stale_write":          stale_answer(1'b1);
+      "stale_one_edge_read":  stale_one_edge(1'b0);
+      "stale_one_edge_write": stale_one_edge(1'b1);
+      "no_transfer_write":    no_transfer(PRESENT_WRITE, 0);
+      "no_transfer_sync":     no_transfer(PRESENT_WRITE, 1);
+      "no_transfer_lookup":   no_transfer(PRESENT_LOOKUP, 0);
+      "no_transfer_read":     no_transfer(PRESENT_READ, 0);
+      default:                fail($sformatf("unknown test %s", test_name));
     endcase
 
     $display("run %s done at clk_core edge %0d", test_name, cycle);
