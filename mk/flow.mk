@@ -161,6 +161,20 @@ eco_hold_command = sh -c 'rm -f $(BUILD)/$(1)/reports/5_eco_hold.clear_*.txt \
   && $(call stage_reports,$(1),5_eco_hold,extracted,$(2))'
 $(eval $(call flow_stage,lbc_top,eco_hold,5_eco_hold.odb,$(stamp_eco_lbc_top),$(call eco_hold_command,lbc_top,$(stage_env_lbc_top))))
 
+# A clock ECO after the hold round
+# The tree stage balances the radio_time registers' branch against the
+# capture gate on placement estimates, and the routed branch can come out
+# faster (flow/lbc_top/clock_eco.tcl). This stage delays that branch on the
+# routed database, repairs hold at FF in mode shift and then in mode func,
+# and routes again.
+key_eco_clock_lbc_top := $(call content_key,flow/lbc_top/clock_eco.tcl flow/eco.tcl $(wildcard flow/lbc_top/eco_repair.tcl) scripts/report_clocks.tcl,$(key_eco_hold_lbc_top))
+eco_clock_command = sh -c 'rm -f $(BUILD)/$(1)/reports/5_eco_clock.clear_*.txt \
+  && $(call openroad_command,$(1),$(2) INPUT=5_eco_hold SPEF=5_eco_hold_ss.spef OUTPUT=5_eco_clock,lbc_top/clock_eco) \
+  && $(call openroad_command,$(1),$(2) MODE=shift CORNER=ff REPAIR=hold INPUT=5_eco_clock SPEF=5_eco_hold_ff.spef OUTPUT=5_eco_clock ROUTE=0,eco) \
+  && $(call eco_round,$(call openroad_command,$(1),$(2) $(route_env_$(1)) CORNER=ff REPAIR=hold INPUT=5_eco_clock SPEF=5_eco_hold_ff.spef OUTPUT=5_eco_clock ROUTE=1,eco)) \
+  && $(call stage_reports,$(1),5_eco_clock,extracted,$(2))'
+$(eval $(call flow_stage,lbc_top,eco_clock,5_eco_clock.odb,$(stamp_eco_hold_lbc_top),$(call eco_clock_command,lbc_top,$(stage_env_lbc_top))))
+
 # Layout pictures of the placed levels
 define flow_image
 .PHONY: image-$(1)
