@@ -39,17 +39,17 @@ lbc_top,bench_min_latency_cycles_port3,11
 lbc_top,bench_msgs_per_kcycle,500
 lbc_top,bench_traffic_end_ns,3857
 lbc_top,bench_traffic_start_ns,813
-lbc_top,cell_area_um2,1936.69
+lbc_top,cell_area_um2,1980.62
 lbc_top,core_area_um2,46102.4
 lbc_top,die_area_um2,47037.8
 lbc_top,excepted_endpoints,8
 lbc_top,exceptions,7
-lbc_top,hold_slack_ns,0.005181
+lbc_top,hold_slack_ns,0.003136
 lbc_top,latency_spread,0
 lbc_top,max_delays_ns,0.8889
 lbc_top,period_ns,0.8889
-lbc_top,power_mw,149.651
-lbc_top,setup_slack_ns,0.010827
-lbc_top,synth_cells,9932
-lbc_top,timed_endpoints,16507
-lbc_top,wire_length_um,240151
+lbc_top,power_mw,149.986
+lbc_top,setup_slack_ns,0.008293
+lbc_top,synth_cells,10185
+lbc_top,timed_endpoints,16587
+lbc_top,wire_length_um,246871
