@@ -263,8 +263,12 @@ Runs are those of runs/README.rst.
        51 ps from clock pin to output. It is now ICGx8DC (32 ps), and the
        tree stage holds back the radio_time registers' leaves while the
        gate's registers lie more than 35 ps after them. In route-top5 every
-       2:1 and 4:1 pair lies within 34.6 ps at SS and 22.2 ps at FF.
-     - flat-clocks, route-top3, route-top4, route-top5
+       2:1 and 4:1 pair lies within 34.6 ps at SS and 22.2 ps at FF. The
+       tree stage judges that on placement estimates, and in route-top10
+       the routed radio_time branch came out 48 ps faster, at -60.3 ps. A
+       clock ECO stage after routing now delays the branch by a buffer
+       where its pairs allow it: -34.7 ps at SS and -16.7 ps at FF.
+     - flat-clocks, route-top3, route-top4, route-top5, route-top10
    * - C6
      - serious
      - The top's layout held the partition's placement abstract: 75 M6
@@ -368,7 +372,7 @@ paths (runs/hold1.rst) and fixed there.
        the partitions' rx_data pins, which missed by about 3 ps each under
        the derates of two trees that part at the clock port, and all of
        which the 10 ps margin took.
-     - The top's rx_ port buffers become delay cells in its hold rounds
+     - The top's ``rx_`` port buffers become delay cells in its hold rounds
        (1,085 of them in route-top7's round at FF), and the round at FF
        inserted 123 buffers. In route-top8 the top's global-route round at
        FF in mode func inserted 12, and all its rounds 514.
@@ -379,7 +383,7 @@ paths (runs/hold1.rst) and fixed there.
        FF in mode shift in the partition and +2.2 ps flat.
      - The partition's setup at SS rose to +225.9 ps in route-top7, with
        fewer buffers on its boundary inputs. The same run showed the flow's
-       shift-mode sessions measuring the rx_ budgets against another
+       shift-mode sessions measuring the ``rx_`` budgets against another
        register than sign-off, because the flow's timer leaves the registers
        behind clock gates unclocked while test_mode is held: the partition
        failed sign-off by -6.6 ps there. The shift constraints are now read
@@ -387,6 +391,6 @@ paths (runs/hold1.rst) and fixed there.
        margins are wider than in release 1.0: partition setup +183.6 ps,
        top setup +10.8 ps (the ECO repairs setup to 10 ps), hold at FF +1.2
        ps in the partition in mode shift, +5.2 ps at the top and +4.7 ps
-       flat (the top buffers the partition's rsp_ inputs for a gap of 12.4
+       flat (the top buffers the partition's ``rsp_`` inputs for a gap of 12.4
        ps between their timing view and flat timing, eco-trial1).
      - route-top7, eco-trial1, route-top8

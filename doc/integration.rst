@@ -17,16 +17,16 @@ Connect ``clk_core`` (1.125 GHz) from the clock controller. The pin is at the
 middle of the north edge. In mode shift the clock controller passes the
 tester's scan_clk (100 MHz) on the same pin. Plan for an insertion delay of
 up to 595 ps from the pin to the registers on clk_core and up to 714 ps on
-the divided clocks, the block's targets. Measured in run route-top8 (release 1.1), flat
+the divided clocks, the block's targets. Measured in run route-top10 (release 1.2), flat
 across the hierarchy:
 
 =========== =============== =============== ==========
 Clock       Insertion, SS   Insertion, FF   Skew, SS
 =========== =============== =============== ==========
-clk_core    416.4 to 490.8  245.5 to 300.4  74.4
-clk_p2      454.7 to 501.3  272.4 to 308.9  46.6
-clk_t2      437.0 to 440.8  251.0 to 255.0  3.8
-clk_t4      429.7 to 438.9  250.2 to 258.5  9.2
+clk_core    414.7 to 490.5  240.8 to 300.5  75.9
+clk_p2      453.8 to 501.0  272.8 to 308.9  47.2
+clk_t2      445.1 to 448.4  254.8 to 257.5  3.3
+clk_t4      414.5 to 437.5  239.8 to 256.1  23.0
 =========== =============== =============== ==========
 
 ``div_sync`` must be a pulse of exactly one clk_core cycle, launched from a
@@ -174,10 +174,9 @@ Port           Dir   Width  Use
 ============== ===== ====== =======================================================
 
 All scan ports are on the north edge. Chains 4k to 4k+3 run through port
-partition k, and chains 16 to 19 through the top. In runs route-top4 to
-route-top8 (Runs)
-each partition's chains hold 1,595, 1,595, 1,595 and 1,592 flops and
-the top's chains 550, 550, 550 and 547. Every scan flop inverts the shifted
+partition k, and chains 16 to 19 through the top. In run route-top10
+(release 1.2) each partition's chains hold 1,595, 1,595, 1,595 and 1,592
+flops and the top's chains 555, 555, 555 and 552. Every scan flop inverts the shifted
 data, so a chain of odd length returns the pattern inverted. The four flops of
 the reset synchronizers are not in any chain. In mode shift you must hold
 ``rst_n`` and ``rst_axi_n`` high, since the synchronizers are bypassed in test
@@ -192,7 +191,7 @@ its abstract (LEF) and its timing views (Liberty). Both come from the routed
 partition: the abstract blocks every layer that the partition uses, and the
 timing views model the registers behind the partition's divider on
 ``clk_core``, with the partition's clock tree as the clock pin's insertion
-delay (299.1 ps at SS in release 1.1, route-top8; 307.1 ps in release 1.0). The top defines clk_p2_0 to clk_p2_3 on the
+delay (299.1 ps at SS in releases 1.1 and 1.2; 307.1 ps in release 1.0). The top defines clk_p2_0 to clk_p2_3 on the
 partitions' clock pins. Views of mode func serve sign-off at every corner,
 and views written from the shift constraints serve the top's own
 shift-mode repair, since the functional views time the partition's rx and
@@ -222,13 +221,13 @@ The static drop budget of 3% per rail is shared as 0.5% inside a partition and
 ======================= =========== =========== ===============================
 Figure                  VDD         VSS         Run
 ======================= =========== =========== ===============================
-Drop inside lbc_port    0.36%       0.37%       route-top8
-Drop on the top         0.98%       1.03%       route-top8
+Drop inside lbc_port    0.36%       0.37%       route-top10
+Drop on the top         0.98%       1.03%       route-top10
 ======================= =========== =========== ===============================
 
-The power on the sign-off workload is 9.15 mW for one partition and 149.65
-mW for the block, 142.4 mW of it in the twelve SRAM macros (route-top8,
-release 1.1; release 1.0 had 9.71 and 152.35 mW).
+The power on the sign-off workload is 9.15 mW for one partition and 149.99
+mW for the block (route-top10, release 1.2; release 1.1 had 9.15 and 149.65
+mW, release 1.0 9.71 and 152.35 mW).
 These top figures are estimates, because the SRAMs have a typical view only.
 
 Hand-off views
@@ -259,12 +258,12 @@ for reading and held by the manifest, not by that check.
 What is not signed off
 ----------------------
 
-In run route-top8 (release 1.1), built from an empty build folder, both
+In run route-top10 (release 1.2) both
 levels pass the sign-off command, and flat timing, the flat clock report and
 the latency report pass. The sign-off command reads the partition through
 its functional timing view in mode shift too; the flat shift timing, which
 sees the partition's scan flops, meets hold there (+4.7 ps at FF). The
-partition's timing view puts the hold constraint of its rsp_ inputs about
+partition's timing view puts the hold constraint of its ``rsp_`` inputs about
 12 ps under flat timing's: a top that reads the view should keep that much
 more hold slack at those pins, as this top does (doc/plan.rst, Hold
 repair). The

@@ -28,7 +28,7 @@ Hold stage       +8.3      +4.9      --
 Clock ECO        +8.3      +5.0      0     below
 ================ ========= ========= ===== ==================================
 
-Stage times with ``THREADS=8``, beside the run from empty below: ECO
+Stage times with ``THREADS=8``, beside the build from empty below: ECO
 63.4 min (its func FF and last rounds each stopped once on a pin without
 access point, DRT-1231, and ran again), hold stage 14.9 min, clock ECO
 15.9 min, final 0.4 min.
@@ -130,3 +130,19 @@ The AXI reset testbench has two new cases (65ba211), in which the
 synchronizer takes a minimum rst_axi_n pulse at one clk_t2 edge. They catch
 the mutant of the bridge's AXI reset input stuck at 0, which survived the
 ten earlier cases, so the top's mutant figure is now 30 of 30.
+
+A build from empty
+------------------
+
+Beside these stages, a clean clone of 65ba211 built both levels from an
+empty build folder with ``make final-lbc_port views_route-lbc_port
+final-lbc_top THREADS=8``, from 17:18 to about 21:15. Its checkout then moved to
+38bf00f, whose changes to the flow are the clock ECO stage alone, and
+``make final-lbc_top THREADS=8`` ran the clock ECO and final stages. The
+stages took 257 min in all, 105 of them in the partition's route, shared
+with the stages and sign-off runs above.
+
+Its partition's final DEF, netlist and GDS, its timing views and abstract,
+and its top's final DEF, netlist and GDS are byte-identical to those of
+route-top10's build folder, and its SPEF files differ only in their date
+lines. The sign-off command was not run on that build.
