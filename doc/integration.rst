@@ -62,7 +62,7 @@ Resets
      - About 138 clk_core cycles after the release, once the table clear has
        ended and a ``div_sync`` pulse has loaded the dividers
    * - ``rst_axi_n``
-     - 4 clk_core cycles; at power-up, 8
+     - 8 clk_core cycles; at power-up, 12
      - The AXI slave alone
      - At the third clk_t2 edge after the release
 
@@ -70,7 +70,7 @@ Both resets are active low, and you may assert and release them at any time
 and in any order, because each is synchronized inside the block. clk_core
 must run while a reset is low, since every reset is synchronous. At power-up,
 hold ``rst_n`` low until clk_core has run for at least 4 cycles and
-``rst_axi_n`` for at least 8, because clk_t2 may not run in the first 6
+``rst_axi_n`` for at least 12, because clk_t2 may not run in the first 6
 cycles while the ``div_sync`` pipeline, which has no reset, empties. Assert
 ``rst_axi_n`` together with the reset of the AXI master. A write that
 ``rst_axi_n`` cuts off may or may not have taken effect, so read the register
@@ -141,7 +141,9 @@ The pins lie beside the core band. One record leaves at each clk_t4 edge where
 ``evt_valid`` hold while ``evt_ready`` is low. The FIFO holds 64 records. When
 it is full, new records are dropped and counted in EVT_DROPS and in the
 ``dropped`` field of the next record written. ``evt_valid`` is low while the
-clk_t4 logic is in reset.
+clk_t4 logic is in reset. At power-up it can keep its power-up value up to
+clk_core edge 14, before that logic enters reset, so the sink takes no record
+before edge 15.
 
 Modes and constraints
 ---------------------

@@ -40,8 +40,8 @@ North edge
      - in
      - 1
      - async
-     - AXI4-Lite slave reset, active low, minimum low time 4 cycles; at
-       power-up, 8
+     - AXI4-Lite slave reset, active low, minimum low time 8 cycles; at
+       power-up, 12
    * - ``axi_awaddr``
      - in
      - 16

@@ -445,18 +445,20 @@ none.
        next phase load.
    * - ``rst_axi_n``
      - clk_t2
-     - 4 clk_core cycles; at power-up, 8
+     - 8 clk_core cycles; at power-up, 12
      - Resets the AXI4-Lite slave alone. Register contents and traffic are
        not affected.
 
 The minimum low time is given in Gilgit-LBC interface (section North edge).
 It is long enough for the following reasons:
 
-* Once clk_t2 runs, a low level of 4 clk_core cycles spans two clk_t2
-  periods. The first flop
-  of the slower synchronizer (clk_t2) therefore samples it cleanly at one edge
-  at least, even when the other edge falls in its setup or hold window, and the
-  clk_core synchronizer samples it at three edges or more.
+* A low level of 4 clk_core cycles is sampled by the clk_core synchronizer at
+  three edges or more. Once clk_t2 runs, a low level of 8 clk_core cycles
+  spans four clk_t2 periods, so the first flop of the clk_t2 synchronizer
+  samples it cleanly at three edges at least, even when both ends fall in its
+  setup or hold window. The slave enters reset two clk_t2 edges after the
+  first of them, before the edge that takes the release, so RVALID and BVALID
+  are low when a master that leaves its own reset samples them.
 * One synchronized cycle of reset clears every clk_core pipeline, because each
   of their registers resets in one edge.
 * The divided domains do not depend on the length. The first edge of the
@@ -475,11 +477,11 @@ It is long enough for the following reasons:
 
 No order between the two resets is required. At power-up you must hold
 ``rst_n`` low until clk_core has run for at least 4 cycles, because every reset
-is synchronous, and ``rst_axi_n`` for at least 8. The ``div_sync`` pipeline has
+is synchronous, and ``rst_axi_n`` for at least 12. The ``div_sync`` pipeline has
 no reset, and while it holds ones the clk_t2 divider reloads its count with its
 gate shut, so clk_t2 may first rise at clk_core edge 5, or at edge 6 when
-``div_sync`` is high before the first edge. Eight cycles cover that and the two
-clk_t2 periods.
+``div_sync`` is high before the first edge. Twelve cycles give the clk_t2
+synchronizer three clean samples from edge 6.
 
 Assertion of ``rst_n``
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -497,7 +499,7 @@ A word taken at that edge or before it that has not left by then is discarded
 with the rest of the pipeline. The word that reaches the east pins at that edge
 still leaves. ``tx_valid`` then stays low until the first word taken after the
 reset leaves. The clk_t4 logic, with the read side of the
-event FIFO, enters reset at the first clk_t4 edge that sees the synchronized
+event FIFO, enters reset at the second clk_t4 edge that sees the synchronized
 reset or the cleared loaded flag of its divider.
 
 The AXI slave holds AWREADY, WREADY and ARREADY low while the clk_core side is
