@@ -14,7 +14,7 @@ AXI_RESET_FILES := tb/cells/ICGx1_ASAP7_75t_R.sv tests/axi_reset/lbc_axi_reset_t
 
 # a run is named after its test and the edge before which rst_axi_n falls
 AXI_RESET_RUNS := stale_read-1 stale_read-2 stale_write-1 stale_write-2 \
-  stale_one_edge_read-3 stale_one_edge_write-3 \
+  stale_at_edges_read-3 stale_at_edges_write-3 \
   no_transfer_write-3 no_transfer_write-4 no_transfer_sync-1 no_transfer_sync-2 \
   no_transfer_lookup-3 no_transfer_read-3
 

@@ -1188,7 +1188,7 @@ def run_reset(seed):
                 program.read(lookup_address(2, 30), nonblocking=True, policy=POLICY_ABANDONED)
             else:
                 program.read(ADDR_ID, nonblocking=True, policy=POLICY_ABANDONED)
-            program.reset(RESET_AXI, length=4 + round_index, trigger=1, value=delay, offset_ps=offset_ps)
+            program.reset(RESET_AXI, length=8 + round_index, trigger=1, value=delay, offset_ps=offset_ps)
             program.sync()
             program.read(lookup_address(2, 31))
         program.idle(8)
@@ -1197,7 +1197,7 @@ def run_reset(seed):
         old = program.read(lookup_address(1, 33))
         new = lookup_value(1, delay % 2, 0x40 + delay, flow_key(0, 0x3300 + delay))
         program.write(lookup_address(1, 33), new, nonblocking=True, policy=POLICY_ABANDONED, order=delay % 3)
-        program.reset(RESET_AXI, length=4, trigger=1, value=delay, offset_ps=offset_ps)
+        program.reset(RESET_AXI, length=8, trigger=1, value=delay, offset_ps=offset_ps)
         program.sync()
         program.read(lookup_address(1, 33), policy=POLICY_EITHER, alternate=old, expect=new)
         program.write(lookup_address(1, 33), new)
@@ -1209,7 +1209,7 @@ def run_reset(seed):
         program.play(alt=True)
         program.wait(rng.randrange(20, 60))
         program.read(port_address(phase, OFFSET_LATE), nonblocking=True, policy=POLICY_ABANDONED)
-        program.reset(RESET_BOTH, length=4, value=phase, offset_ps=offset_ps)
+        program.reset(RESET_BOTH, length=8, value=phase, offset_ps=offset_ps)
         program.sync()
         program.read(port_address(phase, OFFSET_LATE))
         program.idle(8)
@@ -1226,7 +1226,7 @@ def run_reset(seed):
     # random episodes
     for episode in range(6):
         which = rng.choice((RESET_CORE, RESET_AXI, RESET_BOTH))
-        length = rng.randrange(4, 9)
+        length = rng.randrange(8, 13) if which & RESET_AXI else rng.randrange(4, 9)
         program.label(f"reset: random {episode}, kind {which}, {length} cycles")
         reset_traffic(program, sequences, symbol, rng.randrange(15, 40), rng, gaps=(0, 0, 0, 1, 2))
         program.play(alt=True)

@@ -93,8 +93,8 @@ plusargs = [
   "+test=stale_read +fall=2",
   "+test=stale_write +fall=1",
   "+test=stale_write +fall=2",
-  "+test=stale_one_edge_read +fall=3",
-  "+test=stale_one_edge_write +fall=3",
+  "+test=stale_at_edges_read +fall=3",
+  "+test=stale_at_edges_write +fall=3",
   "+test=no_transfer_write +fall=3",
   "+test=no_transfer_write +fall=4",
   "+test=no_transfer_sync +fall=1",

@@ -7,8 +7,8 @@ module lbc_axi_reset_tb;
   localparam int WATCHDOG       = 3000;
   localparam int START_RELEASE  = 100;
   localparam int ACCESS_TIMEOUT = 400;
-  localparam int RESET_LOW      = 4;
-  localparam int RESPONSE_QUIET = 4;
+  localparam int RESET_LOW      = 8;
+  localparam int RESPONSE_QUIET = 0;
   localparam int SETTLE         = 80;
   localparam real EDGE_GAP_NS   = 0.001;
 
@@ -373,9 +373,9 @@ module lbc_axi_reset_tb;
   // Assert rst_axi_n just after the next clk_core edge and release it just
   // before the edge RESET_LOW cycles later. A pulse of the minimum length
   // whose ends lie that close to two clk_t2 edges may be taken by the
-  // synchronizer's first flop at the middle edge alone, because a flop that
-  // samples a changing input can settle either way. The pulse ends 2 ps short
-  // so that the zero-delay simulation gives that outcome.
+  // synchronizer's first flop at the three edges between them alone, because
+  // a flop that samples a changing input can settle either way. The pulse
+  // ends 2 ps short so that the zero-delay simulation gives that outcome.
   task automatic pulse_at_edges();
     @(posedge clk_core);
     #(EDGE_GAP_NS);
@@ -474,9 +474,9 @@ module lbc_axi_reset_tb;
         end
       end
 
-      // Release rst_axi_n after the minimum time. Its synchronizer brings the
-      // low level to the slave's registers at most 2 edges after the release,
-      // so a response of the abandoned access may show until then.
+      // Release rst_axi_n after the minimum time. The slave is in reset
+      // before the edge that takes the release, so from the next clk_t2
+      // edge on RVALID and BVALID may rise only for an access taken since.
       if (offset == fall_edge + RESET_LOW - 1) begin
         rst_axi_n = 1'b1;
         quiet_until = cycle + RESPONSE_QUIET;
@@ -529,11 +529,11 @@ module lbc_axi_reset_tb;
     read(RT_HIGH, TIME_BEFORE[63:32]);
   endtask
 
-  // rst_axi_n taken at one clk_t2 edge, the edge of the transfer: the first
-  // access to the same port must get its own answer
-  // The abandoned access still reaches port 0, and its answer arrives at the
-  // clk_core edge at which the next access starts to wait for its own.
-  task automatic stale_one_edge(input bit is_write);
+  // rst_axi_n taken at the fewest clk_t2 edges, the first of them the edge of
+  // the transfer: the first access to the same port must get its own answer
+  // The abandoned access still reaches port 0, and its answer arrives 4
+  // clk_core edges before the next access starts to wait for its own.
+  task automatic stale_at_edges(input bit is_write);
     bit          transferred;
     bit          ready_seen;
     int unsigned release_edge;
@@ -641,8 +641,8 @@ module lbc_axi_reset_tb;
     case (test_name)
       "stale_read":           stale_answer(1'b0);
       "stale_write":          stale_answer(1'b1);
-      "stale_one_edge_read":  stale_one_edge(1'b0);
-      "stale_one_edge_write": stale_one_edge(1'b1);
+      "stale_at_edges_read":  stale_at_edges(1'b0);
+      "stale_at_edges_write": stale_at_edges(1'b1);
       "no_transfer_write":    no_transfer(PRESENT_WRITE, 0);
       "no_transfer_sync":     no_transfer(PRESENT_WRITE, 1);
       "no_transfer_lookup":   no_transfer(PRESENT_LOOKUP, 0);

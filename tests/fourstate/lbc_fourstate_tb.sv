@@ -6,6 +6,7 @@ module lbc_fourstate_tb;
 
   localparam real PERIOD_NS      = 0.8889;
   localparam int  RESET_CYCLES   = 4;
+  localparam int  AXI_RESET_CYCLES = 12;
   localparam int  SYNC_INTERVAL  = 64;
   localparam int  CHECK_FROM     = 150;
   localparam int  READY_TIMEOUT  = 400;
@@ -484,15 +485,20 @@ module lbc_fourstate_tb;
       rx_data[p] = '0;
       rx_empty[p] = '0;
     end
-    $display("fourstate: every register starts unknown, rst_n and rst_axi_n low for %0d clk_core cycles", RESET_CYCLES);
+    $display("fourstate: every register starts unknown, rst_n low for %0d clk_core cycles and rst_axi_n for %0d",
+             RESET_CYCLES, AXI_RESET_CYCLES);
 
-    // release both resets after their minimum length
+    // release each reset after its power-up minimum
     while (edge_count < RESET_CYCLES) begin
       step();
     end
     rst_n = 1'b1;
+    $display("fourstate: rst_n released, first sampled high at clk_core edge %0d", release_edge);
+    while (edge_count < AXI_RESET_CYCLES) begin
+      step();
+    end
     rst_axi_n = 1'b1;
-    $display("fourstate: resets released, first sampled high at clk_core edge %0d", release_edge);
+    $display("fourstate: rst_axi_n released, first sampled high at clk_core edge %0d", AXI_RESET_CYCLES + 1);
 
     // wait out the phase load and the 128-cycle table clear
     known_from = 0;
