@@ -640,20 +640,20 @@ HB4xp67, the smallest that meets it, if the paths have at least 500 ps of
 setup slack at that corner and the buffer drives at most two pins. HB4xp67
 gives about 40 ps at FF into a small load, three BUFx2, at 1.4 times the
 area of one; at SS the delay cells are about three times slower than at FF,
-so only the rx_, rt_time and AXI inputs of the top and the rx_ inputs of the
-partition, whose budgets leave most of a period, take them. The dont-use
+so only the ``rx_``, ``rt_time`` and AXI inputs of the top and the ``rx_``
+inputs of the partition, whose budgets leave most of a period, take them. The dont-use
 lists keep every xp cell from the repairs themselves.
 
 The partition's timing view puts the hold constraint of its response inputs
-(rsp_) 12.4 ps under what flat timing finds: on u_port2's rsp_transit[11],
+(``rsp_``) 12.4 ps under what flat timing finds: on u_port2's rsp_transit[11],
 in a trial on route-top7's top (runs/eco-trial1.rst), the view gave 128.2
 ps, and flat timing a capture latency of 181.7 ps, a hold time of 7.2 ps and
 48.3 ps of data path inside the partition at FF, 140.6 ps. The cause inside
 the model writer was not found; the figures fit the 5% derates left off the
-latency and the data path inside the partition. The rx_ inputs, 750 of whose
+latency and the data path inside the partition. The ``rx_`` inputs, 750 of whose
 pins lay under 12 ps in the view, passed flat timing. So in the top's hold
 rounds at FF in mode func (flow/lbc_top/eco_repair.tcl), a partition input
-outside the rx_ interface whose hold slack in the view is under 17.4 ps (the
+outside the ``rx_`` interface whose hold slack in the view is under 17.4 ps (the
 top's 5 ps and the 12.4 ps gap) gets a BUFx2 of its own, up to three. In
 the trial every such pin had over 100 ps of setup slack at SS but one
 scan_in pin (77.6 ps), and the last ECO round repairs setup after them.

@@ -56,6 +56,8 @@ route-top10 lbc_top      ECO        1dd7426   +8.3   0      +3.6      0     --  
 route-top10 lbc_top      clock ECO  0cf037f   +8.3   0      +5.0      0     --         radio_time branch delayed
 route-top10 lbc_port     sign-off   0cf037f   +183.6 0      +1.2      0     0          route-top9's partition; PASS
 route-top10 lbc_top      sign-off   0cf037f   +8.3   0      +3.1      0     --         1,981 own cells; 807 hold buffers; PASS
+resign1     lbc_port     sign-off   e2bb9bc   +183.6 0      +1.2      0     0          route-top10's databases; PASS
+resign1     lbc_top      sign-off   e2bb9bc   +8.3   0      +3.1      0     --         tests at the new reset minimum; PASS
 =========== ============ ========== ========= ====== ====== ========= ===== ========== ===============================
 
 Runs marked f756834 were made with the scripts of that commit before it was
@@ -112,9 +114,12 @@ after the hold stage, and signs both levels off (route-top10.rst). Its ECO
 and clock ECO rows are the stage reports' (hold at FF); its sign-off rows
 are the sign-off command's (hold in mode shift at FF at both levels).
 
+resign1 signs route-top10's databases off again, with the tests at the
+minimum ``rst_axi_n`` of 8 cycles; no flow stage ran (resign1.rst).
+
 Records: placement1.rst, grt-trial1.rst, grt-top2.rst, cts-route1.rst,
 cts-top1.rst, cts-top2.rst, route2.rst, route-top1.rst, route-top2.rst,
 route-top3.rst, route-top4.rst, route-top5.rst, route-top6.rst, hold1.rst,
 route-top7.rst, eco-trial1.rst, route-top8.rst, route-top9.rst,
-route-top10.rst. Sign-off figures of each recorded whole run are in
-signoff.csv, now route-top10's.
+route-top10.rst, resign1.rst. Sign-off figures of each recorded whole run
+are in signoff.csv, now resign1's, which equal route-top10's.

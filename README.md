@@ -25,6 +25,17 @@ release 1.2 (doc/release-1.2.rst). The partition's layout and every figure of it
 release 1.1's. The top was built in route-top9 up to its detailed route
 and taken on from its ECO stage in route-top10 (runs/route-top10.rst).
 
+Since release 1.2 the specification gives `rst_axi_n` a minimum low time
+of 8 clk_core cycles, 12 at power-up, and says that the clk_t4 logic
+enters reset at the second clk_t4 edge that sees the reset (e24d299). The
+testbench's reset runs, the AXI reset testbench and the four-state bench
+pulse `rst_axi_n` at the new minimum (e2bb9bc). The RTL and the layout
+are release 1.2's. Run resign1 signs route-top10's databases off again
+with these tests: `make signoff THREADS=6 SIGNOFF_RECORD=--record` at
+commit e2bb9bc ends in MAKE SIGNOFF PASS (lbc_port 28 checks, lbc_top
+29), and `signoff run --release` in SIGNOFF PASS (29 and 30 checks). Its
+recorded figures equal route-top10's (runs/resign1.rst).
+
 Release 1.2 needed two flow changes at the top. Its ECO rounds repair setup
 without pin swaps, whose gain the extraction did not keep. A new clock ECO
 stage (`make eco_clock-lbc_top`) delays the radio_time registers' branch of
@@ -43,7 +54,8 @@ and 5 hours 10 minutes for 1.1).
 ## Targets
 
 Figures come from run route-top10 (release 1.2; `make signoff` at commit
-0cf037f, MAKE SIGNOFF PASS). Release 1.1's figures, from run route-top8
+0cf037f, MAKE SIGNOFF PASS), and run resign1 (`make signoff` at e2bb9bc on
+the same databases) recorded the same figures. Release 1.1's figures, from run route-top8
 (files of commit 79a3905), stand beside them. runs/README.rst and the run
 records give the details. Slack is worst over the level's clocks and modes,
 in ps. Figures that rest on the SRAM macros' typical-only view are
@@ -79,7 +91,8 @@ RTL of both levels, the testbench (ten runs) and the AXI reset testbench
 (twelve cases), all passing and checked in CI, with the mutant and coverage
 figures given under RTL freeze below, a k-induction proof of the clock
 dividers, constraints for modes func and shift, and both levels from
-synthesis to GDS, signed off in route-top10 (release 1.2) as before in
+synthesis to GDS, signed off in route-top10 (release 1.2), again in
+resign1 with the tests at the new `rst_axi_n` minimum, and before in
 route-top8 (release 1.1) and route-top6 (release 1.0). `make signoff` runs
 end to end from an empty build folder (route-top5, route-top6, route-top8):
 both levels to GDS, the text hand-off views, the sign-off command on each,
@@ -95,7 +108,8 @@ found by a failing test, and is frozen again at 403820b, from which release
 
 * The configuration bridge starts, writes and sends no access while it sees
   the AXI reset, so the first access after `rst_axi_n` gets its own
-  answer (b8f9bc5).
+  answer (b8f9bc5). This was found while the minimum was 4 cycles; at 8
+  no test shows it (mutant 27 below).
 * The AXI slave goes on from an accepted address only when the valid
   signals are high at that edge, so an access that a master in reset drops
   never takes place (80be498).
@@ -104,13 +118,14 @@ found by a failing test, and is frozen again at 403820b, from which release
   order of service (403820b; specification, Symbol state and correlation).
 
 The AXI reset testbench (tests/axi_reset, twelve cases, `make axi-reset`,
-also an extra bench of the top's coverage and mutant checks) fails on
-release 1.1's RTL in the ten cases that it had then, and the correlate
-run's case "earlier arrival served second" fails there too. With the
-mends, the ten testbench runs and the twelve AXI reset cases pass. In
-route-top10's sign-off the top's function checks catch 30 of 30 and 19 of
-20 mutants and cover 99.7% of lines and 98.4% of branches (99.4% and 97.7%
-by the testbench alone).
+also an extra bench of the top's coverage and mutant checks) pulses
+`rst_axi_n` for the minimum of 8 cycles. On release 1.1's RTL its six
+no_transfer cases fail and its six stale cases pass, and the correlate
+run fails in its case "earlier arrival served second". With the mends,
+the ten testbench runs and the twelve AXI reset cases pass. In resign1's
+sign-off the top's function checks catch 29 of 30 and 19 of 20 mutants
+(route-top10: 30 and 19, with the 4-cycle pulses) and cover 99.7% of
+lines and 98.4% of branches (99.4% and 97.7% by the testbench alone).
 
 Open:
 
@@ -126,14 +141,6 @@ Open:
   estimates, and the clock ECO stage corrects it after routing. A tree
   stage that balanced it on global-route parasitics would need no ECO; it
   was not tried.
-* The testbench plan, a locked file, still says that a symbol entry whose
-  first arrival lies after the message's arrival counts as expired; the
-  specification now keeps such an entry live up to one symbol. It also
-  says that an AXI reset alone cannot show whether the bridge drops a
-  partition's answer from before the reset. The AXI reset testbench's two
-  one-edge cases show it: when the synchronizer takes a minimum pulse at
-  one clk_t2 edge only, the abandoned answer arrives at the edge at which
-  the next access starts to wait.
 * The partition's timing view puts the hold constraint of its rsp_ inputs
   12.4 ps under flat timing's; the top's hold rounds buffer those inputs to
   17.4 ps in the view (doc/plan.rst, Hold repair). The cause inside the
@@ -151,10 +158,29 @@ Open:
   flops, is the project's check of those paths (+4.7 ps at FF).
 * The global route stage's hold rounds may leave blocked gcells to the
   detailed router; the stage's first route must be clean.
+* The reset runs pulse both resets together for 8 cycles, since the
+  testbench's reset operation gives both one length, so `rst_n` is not at
+  its minimum of 4 in that case; it is in every case of `rst_n` alone.
+* No test of the project checks the power-up figures of the
+  specification: `rst_axi_n` held for 12 cycles from random start
+  states, and `evt_valid` keeping its power-up value up to clk_core edge
+  14. The four-state bench releases `rst_axi_n` after 12 cycles from
+  unknown register contents, not from random ones.
 * signoff/pending and signoff/own-pending are empty.
 
-One mutant survives: one partition's boundary reset feeding only the
-divider reload (tb/plan.rst).
+Two mutants of the top survive:
+
+* u_port2.u_boundary.reset_n stuck at 1, in one partition's boundary
+  reset that feeds only the divider reload.
+* u_config_bridge.axi_reset stuck at 0, the configuration bridge blind to
+  the AXI reset (mutant 27). At the minimum `rst_axi_n` of 8 cycles the
+  abandoned access's answer, 7 or 8 clk_core edges after its issue,
+  reaches the bridge 4 edges before the next access starts to wait, so
+  the tag change and the bridge's hold in reset drop nothing that the
+  pins could show. The latency and the margin were read from simulation
+  of the reset runs and of the AXI reset testbench with the bridge
+  instrumented; no proof covers every input. The testbench caught this
+  mutant while the minimum was 4 cycles.
 
 ## Building
 
@@ -168,7 +194,7 @@ read in place from `$FLOW_HOME/platforms/asap7`.
 | `make test` | What CI runs (`.ci/run`): the divider proofs, the AXI reset testbench, the sign-off command on the testbench, coverage and mutants, the latency report's self test, the partition's flow through placement with its gates and their bad-input tests, the floorplan checks, and `signoff run --early` on both levels |
 | `make bench` | The testbench on the RTL, every run |
 | `make vectors` | Regenerates tb/vectors from the reference model |
-| `make axi-reset` | The AXI reset testbench (tests/axi_reset), every case: a register access that `rst_axi_n` cuts off, with masters whose reset takes effect at once, at the first or at the second clk_t2 edge, and a minimum pulse that the synchronizer takes at one edge |
+| `make axi-reset` | The AXI reset testbench (tests/axi_reset), every case: a register access that `rst_axi_n` cuts off with a pulse of the minimum length (8 clk_core cycles), with masters whose reset takes effect at once, at the first or at the second clk_t2 edge, and a pulse whose ends lie beside two clk_t2 edges, so that the synchronizer takes it at the fewest edges |
 | `make model` | The Murphi models (about four minutes, outside CI) |
 | `make formal` | The divider proofs |
 | `make place-lbc_port`, `make place-lbc_top` | Synthesis, floorplan and placement of a level; the top's waits for the routed partition's views |
